@@ -1,0 +1,398 @@
+Breezeway-MPS interface
+=======================
+
+Breezeway-MPS sums SPAD events from eight event lanes into 64 macro-pixel
+histograms of 128 bins each and streams all of them out at frame end. This
+document gives every port of the top level (``mps_top``) and of the partition
+(``mps_part``), the register map and the behaviour seen at the ports and
+registers. The testbench and the reference model are written from it.
+
+Clocks and conventions
+----------------------
+
+Every flip-flop is clocked on the rising edge of ``clk`` (117.5 MHz, 8.51 ns)
+or of ``axil_clk``. ``axil_clk`` is made inside the block by gating ``clk`` in
+every other cycle, so it runs at 58.75 MHz and its rising edges are rising
+edges of ``clk``. Which ``clk`` edges they are is not known outside after a
+reset, so the output ``axil_phase`` gives it: ``axil_phase`` is high in each
+``clk`` cycle that ends on an ``axil_clk`` rising edge. An AXI4-Lite master
+clocks itself on those edges.
+
+A transfer on a valid/ready port takes place at a rising edge of its clock at
+which both valid and ready are high. All resets are active low with
+asynchronous assertion. Bit fields are written ``[msb:lsb]``.
+
+Top-level ports
+---------------
+
+Event lanes (west edge, ``clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  =====  =====  ==============================================
+Port                   Dir    Width  Function
+=====================  =====  =====  ==============================================
+``lane_valid``         in     8      Lane ``i`` offers an event.
+``lane_ready``         out    8      Lane ``i`` accepts an event at this edge.
+``lane_pixel``         in     72     Pixel index of lane ``i`` in ``[9i+8:9i]``.
+``lane_time``          in     96     Timestamp of lane ``i`` in ``[12i+11:12i]``.
+``lane_frame_end``     in     1      One-cycle frame-end marker, no handshake.
+=====================  =====  =====  ==============================================
+
+``lane_ready`` comes straight from a flip-flop. It can be high while
+``lane_valid`` is low, and a lane may hold ``lane_valid`` high for as long as
+it likes. ``lane_pixel`` and ``lane_time`` are sampled only at a transfer.
+
+Histogram stream (east edge, ``clk``, AXI4-Stream)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  =====  =====  ==============================================
+Port                   Dir    Width  Function
+=====================  =====  =====  ==============================================
+``m_axis_tdata``       out    64     Two bank words, see "Drain".
+``m_axis_tvalid``      out    1      Beat valid.
+``m_axis_tready``      in     1      Sink accepts the beat.
+``m_axis_tlast``       out    1      Last beat of a frame (beat 2047).
+``m_axis_tuser``       out    16     ``[15:1]`` frame number, ``[0]`` map phase.
+=====================  =====  =====  ==============================================
+
+``m_axis_tvalid`` stays high until the beat is taken, and the beat does not
+change while it waits.
+
+Configuration (south edge, ``axil_clk``, AXI4-Lite)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  =====  =====  ==============================================
+Port                   Dir    Width  Function
+=====================  =====  =====  ==============================================
+``s_axil_awaddr``      in     16     Write byte address.
+``s_axil_awvalid``     in     1
+``s_axil_awready``     out    1
+``s_axil_wdata``       in     32
+``s_axil_wstrb``       in     4      Must be ``4'hf``, see "Register access".
+``s_axil_wvalid``      in     1
+``s_axil_wready``      out    1
+``s_axil_bresp``       out    2      ``2'b00`` OKAY or ``2'b10`` SLVERR.
+``s_axil_bvalid``      out    1
+``s_axil_bready``      in     1
+``s_axil_araddr``      in     16     Read byte address.
+``s_axil_arvalid``     in     1
+``s_axil_arready``     out    1
+``s_axil_rdata``       out    32
+``s_axil_rresp``       out    2      ``2'b00`` OKAY or ``2'b10`` SLVERR.
+``s_axil_rvalid``      out    1
+``s_axil_rready``      in     1
+``axil_phase``         out    1      High in each ``clk`` cycle that ends on an
+                                     ``axil_clk`` rising edge.
+=====================  =====  =====  ==============================================
+
+Clocks, resets and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  =====  =====  ==============================================
+Port                   Dir    Width  Function
+=====================  =====  =====  ==============================================
+``clk``                in     1      Core clock (west edge). Scan clock in test.
+``rst_n``              in     1      Core reset (west edge).
+``axil_rst_n``         in     1      AXI4-Lite domain reset (south edge).
+``scan_en``            in     1      Scan shift enable.
+``test_mode``          in     1      Test mode, held high in shift and capture.
+``scan_in``            in     8      Chain inputs.
+``scan_out``           out    8      Chain outputs.
+=====================  =====  =====  ==============================================
+
+In functional operation ``test_mode`` and ``scan_en`` are held low.
+
+Register access
+---------------
+
+The AXI4-Lite slave takes one access at a time. A write needs both its
+address and its data beat, which may come in either order or together, and
+is answered on B. A read is answered on R. Every register and table word is
+32 bits and is written whole. A write whose ``s_axil_wstrb`` is not ``4'hf``
+changes nothing and is answered with SLVERR. An access to an address that the
+map below does not name is answered with SLVERR, with read data 0. Writes to
+read-only registers are ignored and answered with OKAY. The two low address
+bits are ignored.
+
+Register map
+~~~~~~~~~~~~
+
+===============================  ==========  ======  =================================
+Address                          Name        Access  Reset
+===============================  ==========  ======  =================================
+``0x0000``                       ID          RO      ``0x4d50_5301``
+``0x0004``                       CTRL        RW      ``0x0000_0000``
+``0x0008``                       STATUS      RO/W1C  ``0x0000_0001`` during clearing
+``0x000c``                       DRAIN_DELAY RW      ``0x0000_0010``
+``0x0010``                       FRAME       RO      ``0x0000_0000``
+``0x1000 + 4*m``, m = 0 to 63    GROUP[m]    RW      ``0x05ff_f000``
+``0x4000 + 0x800*l + 4*w``       MAP[l][w]   RW      kept through every reset
+===============================  ==========  ======  =================================
+
+CTRL
+
+======  ========  ===============================================================
+Bits    Field     Function
+======  ========  ===============================================================
+0       ALT_EN    When set, the map phase toggles at every drain start.
+1       PHASE     The map phase used for lookups. A write sets it at once.
+31:2    reserved  Read as 0.
+======  ========  ===============================================================
+
+STATUS
+
+======  ============  ============================================================
+Bits    Field         Function
+======  ============  ============================================================
+0       CLEARING      The banks are being cleared after a core reset.
+1       DRAINING      A drain is running.
+2       FRAME_END     A marker has been taken and its drain has not ended.
+3       MARKER_HELD   A second marker is held for the next drain.
+8       DRAIN_WAITED  Sticky, write 1 to clear. A drain started later than
+                      DRAIN_DELAY because the block was not yet empty.
+9       OVERRUN       Sticky, write 1 to clear. A marker arrived while one was
+                      already held, and was dropped.
+======  ============  ============================================================
+
+DRAIN_DELAY ``[15:0]`` is the least number of ``clk`` cycles from a marker's
+edge to the first drain read. FRAME ``[14:0]`` is the number of the frame that
+is being counted. It starts at 0 after a core reset and advances by one at
+every drain start.
+
+GROUP[m] holds the range gate and bin width of macro-pixel ``m``:
+
+=======  ===========  ==========================================================
+Bits     Field        Function
+=======  ===========  ==========================================================
+11:0     RANGE_LOW    Lowest timestamp that is counted.
+23:12    RANGE_HIGH   Highest timestamp that is counted (inclusive).
+26:24    BIN_SHIFT    Bin width is ``2**BIN_SHIFT`` timestamp units.
+31:27    reserved     Read as 0.
+=======  ===========  ==========================================================
+
+MAP[l][w] is the group-map word of pixel ``w`` on lane ``l``. Bits ``[15:0]``
+are phase 0 and ``[31:16]`` phase 1. Each phase holds destination 0 in its low
+byte and destination 1 in its high byte, each as ``{weight[1:0],
+macro_pixel[5:0]}``. A weight of 0 means that the destination is unused.
+
+Normal operation
+----------------
+
+Event path
+~~~~~~~~~~
+
+An event accepted on lane ``l`` with pixel ``p`` and timestamp ``t`` is
+looked up in MAP[l][p] with the phase that CTRL.PHASE gives. Each destination
+``d`` with a weight ``w`` other than 0 adds ``w`` to one bin of macro-pixel
+``m``:
+
+* The event is counted only if ``RANGE_LOW <= t <= RANGE_HIGH`` of GROUP[m].
+* Its bin is ``(t - RANGE_LOW) >> BIN_SHIFT``.
+* An event whose bin would exceed 127 is dropped for that destination. It is
+  never folded or clamped into a bin.
+
+Counts are 16 bits and saturate at 65535. Two destinations of one event may
+name the same macro-pixel, and then both are counted. All updates that reach
+one count, in one cycle or in consecutive cycles, add up exactly (up to
+saturation), whatever their order.
+
+Without contention an event reaches its count no later than 16 ``clk``
+cycles after its transfer. The event path is lossless: an accepted event is
+always counted unless a range gate or the bin limit drops it.
+
+Frame end
+~~~~~~~~~
+
+``lane_frame_end`` marks the end of a frame. Events accepted at or before the
+marker's edge belong to the ending frame. In every cycle after that edge,
+``lane_ready`` is low until the drain of that frame ends. The drain starts no
+earlier than DRAIN_DELAY cycles after the marker's edge, and never before
+every lane FIFO, request buffer, bank queue and bank pipeline is empty. If the
+block was not empty when DRAIN_DELAY ran out, STATUS.DRAIN_WAITED is set.
+
+At drain start the frame number advances, and if CTRL.ALT_EN is set the map
+phase toggles. Every event of the ending frame has been looked up by then,
+so each frame is counted in one phase.
+
+Drain
+~~~~~
+
+A drain sends 2,048 beats: partition 0 to 3, and within each, bank address 0
+to 511. The beat of partition ``p`` and address ``a = {k[2:0], j[5:0]}`` is:
+
+==========================  =======================================================
+``m_axis_tdata`` bits       Content
+==========================  =======================================================
+``[15:0]``                  bin ``2j`` of macro-pixel ``16p + 2k``
+``[31:16]``                 bin ``2j+1`` of macro-pixel ``16p + 2k``
+``[47:32]``                 bin ``2j`` of macro-pixel ``16p + 2k + 1``
+``[63:48]``                 bin ``2j+1`` of macro-pixel ``16p + 2k + 1``
+==========================  =======================================================
+
+``m_axis_tlast`` is high on the last beat, and ``m_axis_tuser`` carries the
+frame number and the map phase that the drained frame was counted with, the
+same on every beat of the frame. Every word is cleared as it is drained, so
+the next frame starts from zero. ``m_axis_tready`` can stall the stream at any
+beat for any time. The drain ends when the last beat is taken, and
+``lane_ready`` can rise in the next cycle.
+
+Where requests meet
+-------------------
+
+=====================================  ==========================================
+Case                                   Outcome
+=====================================  ==========================================
+Both destinations of one event in one  Both are counted. They are merged into one
+bank and one word                      update in the partition.
+Several updates of one word in one     Merged and added together.
+cycle
+Updates of one word in consecutive     Each is added to the result of the one
+cycles                                 before (forwarding), none is lost.
+Map write against a lookup of the      The write waits one cycle, then has
+same word in the same cycle            priority, and the lane holds its next
+                                       lookup for one cycle. Lookups before the
+                                       write see the old word, the held lookup
+                                       and all later ones the new word. The
+                                       write completes within two cycles.
+Map write against a lookup of another  Both proceed.
+word
+GROUP write during traffic             The new value applies to events binned
+                                       after the write completes. Which events
+                                       in flight at that time see the old value
+                                       is not specified. Write GROUP while no
+                                       events flow, for example during a drain.
+GROUP or MAP write during a drain      Applies to the next frame. The drain does
+                                       not read them.
+CTRL.PHASE write during traffic        Applies at once to later lookups. Events
+                                       in flight may use either phase.
+Marker during a drain or before its    Held, one deep, and starts the next drain
+drain starts                           when the current one ends. That frame
+                                       holds no events, since the lanes stay
+                                       closed, so it drains as zeros.
+A marker while one is already held     Dropped, and STATUS.OVERRUN is set.
+=====================================  ==========================================
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer on its own clock. The clock divider that makes ``axil_clk`` stops
+only while both resets are asserted, so a reset of either domain alone leaves
+``axil_clk`` running. Map words keep their contents through every reset.
+
+=====================  ============================================================
+Reset                  Effect
+=====================  ============================================================
+``rst_n`` alone        Clears every lane register, credit, buffer, queue and bank
+                       pipeline, the drain and the frame sequencer, CTRL,
+                       STATUS, DRAIN_DELAY, FRAME and every GROUP register.
+                       ``lane_ready`` and ``m_axis_tvalid`` fall at once. A
+                       drain in progress is abandoned without ``m_axis_tlast``.
+                       After the release the banks are cleared (512 cycles,
+                       STATUS.CLEARING), and ``lane_ready`` stays low until
+                       that ends. While the core is in reset or clearing,
+                       AWREADY and ARREADY are low, and an access that was
+                       already accepted is answered with SLVERR (read data 0).
+``axil_rst_n`` alone   Ends the AXI4-Lite transfers in flight: AWREADY,
+                       WREADY, ARREADY, BVALID and RVALID fall at once. No
+                       configuration, count or drain changes. A core-side
+                       access already passed on completes whole or not at all,
+                       and its answer is dropped. After the release AWREADY
+                       and ARREADY stay low until the core side is idle.
+Both                   Both effects. ``axil_clk`` stops while both are asserted.
+=====================  ============================================================
+
+Minimum reset lengths: ``rst_n`` low for at least 4 ``clk`` cycles and
+``axil_rst_n`` low for at least 4 ``axil_clk`` cycles (8 ``clk`` cycles).
+These cover the synchronizers and the one ``axil_clk`` edge at which the AXI
+side must see a core reset. Shorter pulses are not allowed.
+
+First access after a reset: after ``axil_rst_n`` ends, AWREADY and ARREADY
+rise once the core side is idle, and the master may offer an access from the
+first ``axil_clk`` edge. After ``rst_n`` ends, accesses are taken once
+clearing has finished. The master does not assume a fixed delay in either
+case, and after any reset it finds the ``axil_clk`` edges again from
+``axil_phase``.
+
+Crossings between ``mps_axil`` and ``mps_regs`` are synchronous, so they have
+no synchronizers. No flop whose output crosses between the two is cleared
+asynchronously, because the bits of a word would then clear at slightly
+different times around a capturing edge and could be taken as a mixed value.
+Those flops are cleared synchronously, one cycle after the receiving side
+has stopped taking requests or answers. Only the port handshake flops clear
+at once.
+
+Scan
+----
+
+There are eight scan chains. Chain ``c`` runs from ``scan_in[c]`` through a
+share of the top-level flip-flops and then through chain ``c mod 2`` of
+partition ``c / 2`` to ``scan_out[c]``. Every flip-flop shifts on the rising
+edge of ``clk``. With ``test_mode`` high the ``axil_clk`` gate is open and the
+reset synchronizers are bypassed, so both resets come straight from their
+pins. ``scan_en`` and ``test_mode`` are not registered at either level: they
+are buffered nets, so every flip-flop of both levels captures on the same
+edge.
+
+Partition ports
+---------------
+
+``mps_part`` holds two lanes, their map SRAMs, the binners, the merge and the
+two bank SRAMs of macro-pixels ``16p`` to ``16p+15``. Every input is
+registered inside the partition and every output comes from a flip-flop. In
+this section lane, stream and slot numbers are local to the partition, and
+``mp`` is the local macro-pixel ``m[3:0]``.
+
+=====================  =====  =====  ==============================================
+Port                   Dir    Width  Function
+=====================  =====  =====  ==============================================
+``clk``                in     1      Core clock.
+``rst_n``              in     1      Core reset from the spine, synchronized again.
+``lane_valid``         in     2      Event for lane FIFO ``l``, sent only against a
+                                     credit.
+``lane_pixel``         in     18     ``[9l+8:9l]``.
+``lane_time``          in     24     ``[12l+11:12l]``.
+``lane_credit``        out    2      One-cycle pulse: an entry left lane FIFO ``l``.
+``req_valid``          out    4      Request on stream ``s = 2l + d`` (lane ``l``,
+                                     destination ``d``), sent only against a credit.
+``req_data``           out    80     ``[20s+19:20s]`` = ``{time[11:0],
+                                     weight[1:0], macro_pixel[5:0]}``.
+``req_credit``         in     4      One-cycle pulse: one credit back to stream
+                                     ``s`` (its spine buffer entry left).
+``slot_valid``         in     4      Granted request on slot ``k``.
+``slot_data``          in     72     ``[18k+17:18k]`` = ``{time[11:0],
+                                     weight[1:0], mp[3:0]}``.
+``credit_return``      out    6      ``{bank1[2:0], bank0[2:0]}``: bank credits
+                                     returned in this cycle, 0 to 5 each.
+``drain_read``         in     1      Read and clear both banks at ``drain_addr``.
+``drain_addr``         in     9      Bank word address.
+``drain_valid``        out    1      Data of one drain read.
+``drain_data``         out    64     ``{bank 1 word, bank 0 word}``.
+``drain_idle``         out    1      No event, request, slot, queue entry, bank
+                                     update or clearing is in the partition.
+``cfg_valid``          in     1      One-cycle access request.
+``cfg_write``          in     1
+``cfg_addr``           in     11     ``0x000 + w`` map word ``w`` of lane 0,
+                                     ``0x200 + w`` of lane 1, ``0x400 + mp``
+                                     GROUP of local macro-pixel ``mp``.
+``cfg_wdata``          in     32
+``cfg_phase``          in     1      Map phase for lookups.
+``cfg_done``           out    1      One-cycle pulse: the access has completed.
+``cfg_rdata``          out    32     Read data, valid with ``cfg_done``.
+``scan_en``            in     1
+``test_mode``          in     1
+``scan_in``            in     2
+``scan_out``           out    2
+=====================  =====  =====  ==============================================
+
+Credits: the spine holds 8 credits for each lane FIFO, the partition 4 for
+each request stream (the depth of the spine buffer), and the spine
+``QUEUE_DEPTH`` for each bank. A bank credit comes back when its entry leaves
+the bank queue, or at once when the range gate or the bin limit drops the
+request or the merge absorbs it into another. A drain read of a partition is
+issued only while that partition's banks have no queued work, which the
+frame sequencer guarantees. ``cfg_valid`` is sent only when the previous access
+to the same partition has completed.
+
+After its reset the partition clears both bank SRAMs, one word of each per
+cycle, and reports ``drain_idle`` only once that is done.
