@@ -1,0 +1,443 @@
+Breezeway-MPS design plan
+=========================
+
+Breezeway-MPS is the macro-pixel histogram engine of the 64x64 flash-lidar
+receiver. It takes SPAD events from the eight valid/ready lanes of the TDC
+front end, looks each pixel up in its lane's group map, and adds a weight of 1
+to 3 into one of 128 bins of up to two of the 64 macro-pixel histograms. At
+frame end it streams every histogram to the peak-detection DSP over
+AXI4-Stream and clears it. The block is built in two levels on IHP SG13G2 at
+117.5 MHz. Four identical hardened partitions (``mps_part``) each hold two
+lanes and the 16 macro-pixels they own, and the top level (``mps_top``) holds a
+spine with the lane ingress, the request crossbar, the drain and the register
+access. The target is 3.5 events a cycle sustained. Ports, registers and the
+behaviour seen at them are given in the interface specification, and this
+document gives the structure, budgets and floorplan behind them.
+
+Units
+-----
+
+Partition ``p`` (instance ``u_part<p>``) takes lanes ``2p`` and ``2p+1`` and
+owns macro-pixels ``16p`` to ``16p+15``. A macro-pixel ``m`` lives in
+partition ``m[5:4]`` and bank ``m[0]``.
+
+=====================  ==========================================  ============
+Top-level unit         Content                                     In the spine
+=====================  ==========================================  ============
+``mps_clock_reset``    ``axil_clk`` divider, ``axil_phase`` flop,  Middle
+                       reset synchronizers, test-mode bypass
+``mps_lane_ingress``   Lane registers and credit counters,         West end
+                       ``lane_ready``
+``mps_xbar``           16 request skid buffers (4 entries),        Along the
+                       allocator with rotating priority, four      spine
+                       slot multiplexers, 8 bank credit counters
+``mps_drain``          Frame sequencer, drain reads, stream        East end
+                       output FIFO, AXI4-Stream
+``mps_axil``           AXI4-Lite slave (``axil_clk`` domain)       Middle
+``mps_regs``           Control, status and configuration in the    Middle
+                       core domain, ``cfg_`` access to partitions
+=====================  ==========================================  ============
+
+The skid buffers sit in front of each partition's request pins, and each
+partition's slot multiplexer and bank credit counters in front of its slot
+pins. The allocator needs only the request destinations and the credits, so
+it sits at the middle with the register block, next to the channel.
+
+=====================  ==========================================  ======================
+Partition unit         Content                                     In the partition
+=====================  ==========================================  ======================
+``mps_lane`` (2)       Event FIFO (8 entries), map SRAM, phase     Map row, lower band
+                       select, request split, map port B access
+``mps_group_cfg``      Range gates and bin shifts of 16 groups     Lower band
+``mps_binner`` (4)     Range gate and bin of one slot              Lower band
+``mps_merge``          Same-word combination of the four slots,    Lower band, centre
+                       bank routing, early credit return
+``mps_bank`` (2)       Write queue (``QUEUE_DEPTH`` entries),      Bank row, queue band
+                       read-modify-write with forwarding, drain
+=====================  ==========================================  ======================
+
+SRAMs, clock gates and synchronizers are used only through the wrappers
+``mps_sram_2p512x32``, ``mps_clock_gate`` (``sg13g2_lgcp_1``) and ``mps_sync``.
+
+Pipeline
+--------
+
+The table counts edges from the one at which a lane handshake completes
+(E0), for an event that meets no contention.
+
+=====  ==========  =================================  =========================================
+Edge   Level       Unit                               Registered at this edge
+=====  ==========  =================================  =========================================
+E0     top         lane ingress, west edge            Event, one lane credit consumed
+E1     partition   lane FIFO                          FIFO entry
+E2     partition   map SRAM port A                    Pixel index as read address
+E3     partition   lookup register                    Map word, straight from ``A_DOUT``
+E4     partition   request outputs                    Two requests (group, weight, time)
+E5     top         spine skid buffers                 16 request streams
+E6     top         allocator, slot multiplexers       Up to 4 granted requests a partition
+E7     partition   slot registers                     4 slots
+E8     partition   binners                            Range gate and bin, or dropped
+E9     partition   merge, bank queue write            Merged requests, up to 4 entries a bank
+E10    partition   bank SRAM port A                   Queue head as read address
+E11    partition   read register                      Bank word
+E12    partition   bank SRAM port B                   Forwarded, saturating sum
+=====  ==========  =================================  =========================================
+
+As planned, an event reaches its count at E12, four cycles inside the limit
+of 16 cycles from the lane handshake to the bank write. The spare cycles are
+kept for stages that timing closure may need: an allocator split into two
+stages, a binner split, and a transit register for the lanes that cross the
+spine. A queue that is empty at E9 passes its new entry straight to E10.
+
+Flow control
+------------
+
+Flow control is by credits everywhere, so no ready signal makes a round
+trip across the die in one cycle. A loop's length runs from the edge at which
+a credit is consumed to the first edge at which it can be consumed again, and
+``C`` credits on a loop of length ``L`` allow ``C / L`` transfers a cycle. At
+the target each lane and each of the 16 request streams carries 3.5 / 8 =
+0.44 a cycle, and each of the 8 banks receives 3.5 x 2 / 8 = 0.875 requests a
+cycle before merging.
+
+Lane credits are counted at the west edge and come back when the entry leaves
+the lane FIFO. Request credits are counted in the partition and come back when
+the skid entry is granted. Bank credits are counted in the spine and come back
+when the entry leaves the bank queue, or at once when the range gate drops the
+request or the merge absorbs it.
+
+==============  ===============  ======  ======================  =======
+Loop            Credits          Length  Rate allowed            Needed
+==============  ===============  ======  ======================  =======
+Lane            8                5       8 / 5 = 1.6, capped     0.44
+                                         at 1 by the handshake
+Request stream  4                4 (5)   4 / 4 = 1.0 (0.8)       0.44
+Bank            ``QUEUE_DEPTH``  6 (8)   16 / 6 = 2.7 (2.0)      0.875
+==============  ===============  ======  ======================  =======
+
+Figures in parentheses include the reserve stages, since the allocator split
+adds a cycle to the request loop and the allocator and binner splits add two
+to the bank loop. A split allocator must subtract the grants still in flight
+from the bank credit counts, so that a queue never overflows. ``lane_ready``
+is a flop at the west edge, set from the lane's credit counter.
+
+A bank performs at most one read-modify-write a cycle, so the ceiling is 8
+bank operations a cycle, which is 4 events a cycle with two destinations. The
+3.5 target keeps every bank busy in 7 of 8 cycles at saturation. With 0.875
+requests a cycle on a loop of 6 to 8 cycles, 0.875 x 6 = 5.25 to 0.875 x 8 = 7
+bank credits are in flight at any time, and only the rest of the queue
+absorbs the bursts that random destinations bring (see Sizing).
+
+Bank read-modify-write
+----------------------
+
+The bank loop is one cycle: read register, forwarding multiplexer, saturating
+adder, SRAM ``B_DIN``. An entry latches its read address two edges before its
+write, so its read does not see the writes of the two entries ahead of it. At
+its write it compares its word address with the writes latched at the
+previous two edges and takes its old value from the newer match, then the
+older one, and only otherwise from the read register. A read of the word
+that port B writes at the same edge is suppressed, because the SRAM has no
+collision handling. That entry always finds the word among its two forwarded
+writes. For three updates a, b and c of one word on consecutive cycles:
+
+======  ======================  ======================  ======================
+Edge    a                       b                       c
+======  ======================  ======================  ======================
+t       read address
+t+1     word in read register   read address
+t+2     writes old + a          stale word in register  read suppressed
+t+3                             writes (a result) + b   no word in register
+t+4                                                     writes (b result) + c
+======  ======================  ======================  ======================
+
+Counts saturate at 65535. A merged update can add up to 4 x 3 = 12 at once.
+
+Memories
+--------
+
+The block contains 16 ``RM_IHPSG13_2P_512x32_c2_bm_bist`` two-port SRAMs
+(685.49 x 219.77 um), two maps (one for each lane) and two banks (bank 0 for even
+and bank 1 for odd macro-pixels) in each partition. The wrapper ties off the
+BIST pins and ties ``A_DLY`` and ``B_DLY`` to 1.
+
+=====  =====================================  ========================================
+SRAM   Port A (read)                          Port B (read or write)
+=====  =====================================  ========================================
+Map    Lookup, address at E2                  Map read and write over ``cfg_``
+Bank   Queue head at E10, drain read          Sum at E12, drain clear two cycles after
+                                              the read, clearing after a core reset
+=====  =====================================  ========================================
+
+A bank word holds two 16-bit counts at address ``{m[3:1], bin[6:1]}``, and
+``bin[0]`` selects the half. A map write that meets a lookup of the same word
+is ordered as the interface specification describes (section "Where requests
+meet"), so port A never reads the word that port B writes at the same edge.
+The wrapper asserts this in every simulation, because the kit's model returns
+the old word and would hide the collision. Map contents are kept through
+every reset.
+
+Clocks and resets
+-----------------
+
+=============  ==========================================  =========  ==============
+Clock          Source                                      Period     Modes
+=============  ==========================================  =========  ==============
+``clk``        Port ``clk``                                8.51 ns    func
+``axil_clk``   Generated from ``clk`` at the clock gate,   17.02 ns   func
+               divided by two
+``scan_clk``   Port ``clk``                                40 ns      shift, capture
+=============  ==========================================  =========  ==============
+
+The modes are func (``scan_en`` and ``test_mode`` low), shift (both high) and
+capture (``test_mode`` high, ``scan_en`` low), which times the functional
+paths at the scan clock.
+
+The divider is a ``mps_clock_gate`` whose enable flop toggles every cycle, so
+``axil_clk`` has one pulse in every two ``clk`` cycles and its rising edges
+are ``clk`` rising edges. ``axil_phase`` is driven by that enable flop, so it
+is high in each cycle that ends on an ``axil_clk`` rising edge. The divider is
+held only while both resets are asserted, so a reset of either domain alone
+leaves ``axil_clk`` running.
+
+``rst_n`` is synchronized on ``clk`` and ``axil_rst_n`` on ``axil_clk``, each
+by a two-stage ``mps_sync`` with asynchronous assertion. Each partition
+synchronizes the core reset from the spine again, so that its release is timed
+locally. With ``test_mode`` high the synchronizers are bypassed. Reset inputs
+are bounded by ``set_max_delay``.
+
+The minimum lengths are those of the interface specification: 4 ``clk``
+cycles for ``rst_n`` and 4 ``axil_clk`` cycles (8 ``clk`` cycles) for
+``axil_rst_n``. Either is longer than its two-stage synchronizer, and any 4
+``clk`` cycles contain two ``axil_clk`` rising edges, so the AXI4-Lite side
+always sees a core reset.
+
+Scan
+----
+
+The top level has 8 chains and each partition 2. Chain ``c`` runs from
+``scan_in[c]`` through a share of the spine's flops and then through chain
+``c mod 2`` of partition ``c / 2`` to ``scan_out[c]``. Chains are stitched by
+location after global placement at each level. ``scan_en`` and ``test_mode``
+are not registered at either level. They are buffered nets, so every flop of
+both levels changes between shift and capture at the same edge. Every flop is
+clocked on the rising edge, because the approved cells include no lockup latch
+to join flops of opposite edges in one chain. In shift mode ``scan_clk`` is
+the only clock and ``test_mode`` holds the ``axil_clk`` gate open.
+
+Timing budgets
+--------------
+
+Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns on every clock,
+with 5% OCV derates early and late. Hold is also met at the fast corner. Port
+budgets count from the mean clock arrival at the registers
+(``at_mean_arrival``). Minimum delays are 0 ns, every port is driven by
+``sg13g2_buf_4`` and loaded with 20 fF. The last column is the period less the
+budget and the setup uncertainty.
+
+==============  ================  =====================  =====================  ===========
+Ports           Mode              Input delay            Output delay           Left inside
+==============  ================  =====================  =====================  ===========
+``lane_*``      func              3.8 ns on ``clk``      3.8 ns on ``clk``      4.45 ns
+``m_axis_*``    func              3.4 ns on ``clk``      3.4 ns on ``clk``      4.85 ns
+``axil_phase``  func                                     3.4 ns on ``clk``      4.85 ns
+``s_axil_*``    func              8.5 ns on              8.5 ns on              8.26 ns
+                                  ``axil_clk``           ``axil_clk``
+every port      shift, capture    10 ns on ``scan_clk``  10 ns on ``scan_clk``  29.74 ns
+partition       func              4.0 ns on ``clk``      4.0 ns on ``clk``      4.25 ns
+==============  ================  =====================  =====================  ===========
+
+``lane_ready`` is budgeted like the lanes' inputs and ``m_axis_tready`` like
+the stream's outputs. Lane and stream ports are registered next to their pins.
+AXI4-Lite, ``axil_phase`` and scan ports are registered in the spine, because
+their budgets leave more than 4.8 ns for the climb from the south edge. Every
+partition input is registered inside the partition and every output comes from
+a flop. The 4.0 ns partition budget is a placeholder until the first top-level
+placement shows the spine's wire delays.
+
+Insertion delay is at most 5.1 ns from ``clk`` to every flop and every SRAM
+clock pin, and skew is within 0.6 ns, both measured flat. The spreads of the
+two levels add in flat timing, so each level is held to its own share:
+
+==================================================  ========
+Share of the 0.6 ns skew                            Budget
+==================================================  ========
+Spread inside a partition                           0.20 ns
+Spread at the top                                   0.15 ns
+Error between a partition's abstract and layout     0.15 ns
+Margin                                              0.10 ns
+==================================================  ========
+
+SRAM clock pins are balanced with the registers around them, at most 0.1 ns
+early, with a clock slew under 0.2 ns at those pins. The read path from an
+SRAM then needs about 7.6 ns of the 8.51 ns (6.6 ns clock-to-output at the slow
+corner, 6.9 ns with the 5% derate, up to 0.4 ns setup of the capturing flop
+and 0.26 ns uncertainty). That is why nothing sits between ``DOUT`` and its
+register. SRAM input hold times reach 1.0 to 1.4 ns at the slow corner, and the
+approved cells include no delay cell, so the flops that drive SRAM inputs get
+hold buffers. We estimate them at about 4% of a partition's cell area, inside
+the 10% cap on hold buffers at each level. Without drivers above drive 8 and
+with the kit's fanout limit of 8, clock clusters have at most 8 sinks.
+
+Static IR drop is split between the levels, 2.0% inside a partition and 1.0%
+at the top. The two drops add, and together they use the 3% allowed on each
+rail.
+
+Floorplan
+---------
+
+Die and spine
+~~~~~~~~~~~~~
+
+The partitions form a 2x2 array around a horizontal spine that runs the full
+width. ``u_part0`` (north-west) and ``u_part2`` (north-east) are placed in R0
+above the spine, ``u_part1`` (south-west) and ``u_part3`` (south-east) in MX
+below it, so every partition's pin edge faces the spine. The die follows from
+the partition outline (next section), the spine and the channel:
+
+* Width: 20 + 1,605 + 30 + 1,605 + 20 = 3,280 um.
+* Height: 22.5 + 1,090 + 300 + 1,090 + 22.5 = 2,525 um.
+* Ratio 3,280 / 2,525 = 1.30, area 8.3 mm2, a first estimate.
+
+The edge margins hold the pin rows and the top-level supply ring. The spine
+height comes from its tracks. About 670 long nets cross its middle: the 16
+request buses (16 x 21 = 336), lanes 4 to 7 (4 x 22 = 88), the drain data of
+the two west partitions (2 x 65 = 130), and about 115 configuration, grant and
+credit nets. They run on the horizontal layers Metal3 and Metal5, both at a
+0.42 um pitch in the kit's technology LEF. We count Metal3 as 45% usable,
+since the spine's own cells need most of it for local wiring, and Metal5 as
+90% usable after the via stacks of the supply.
+
+====================  ==================  ==================
+Spine height          300 um (chosen)     225 um
+====================  ==================  ==================
+Tracks a layer        300 / 0.42 = 714    225 / 0.42 = 535
+Usable on Metal3      321                 241
+Usable on Metal5      643                 482
+Usable in all         964                 723
+Long nets             670 (70%)           670 (93%)
+====================  ==================  ==================
+
+At 300 um the long nets take about 70% of the usable tracks, and the spine's
+cell density is about 33% (15,000 cells at about 21.5 um2 each, 0.32 mm2 in
+3,280 x 300 um). A 225 um spine would be 93% full with 44% cell density and
+would overflow once the partitions are hardened.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+A partition is about 1,605 x 1,090 um (1.75 mm2) at first estimate, with its
+pin edge on the south side in its own frame:
+
+* Width: 17 + 685.49 + 200 + 685.49 + 17 = 1,605 um. Two SRAMs a row, a
+  200 um central channel and a 17 um margin on each side.
+* Height: 17 + 219.77 + 230 + 219.77 + 403.5 = 1,090 um. North margin, bank
+  row, queue band, map row, and the lower band with the pin edge.
+
+The four SRAMs take 4 x 685.49 x 219.77 = 0.60 mm2, 34% of the outline. At
+52% utilization the outline holds 0.52 x 1.75 = 0.91 mm2, which leaves
+0.31 mm2 for cells, about 23.6 um2 for each of 13,000 cells. We expect about
+21.5 um2 a cell from one scan flop (about 64 um2) to four logic gates (about
+11 um2 on average), and the hold buffers and timing repair take up the rest.
+The outline is set from 52% utilization at RTL freeze. The width stays fixed
+by the SRAM rows, and the height becomes (0.60 mm2 + cell area) / (0.52 x
+1,605 um), the lower band taking the change.
+
+Channel and south pins
+~~~~~~~~~~~~~~~~~~~~~~
+
+The two columns are 30 um apart, a plain channel without cells, inside the
+40 um limit. Lane pins and ``clk`` are on the west edge and the stream pins on
+the east edge, both at the spine's height. AXI4-Lite, ``axil_phase``,
+``axil_rst_n`` and the scan ports (about 140 pins) are on the south edge,
+spread over about 400 um centred on the channel.
+
+The channel alone is too narrow for them. Its 30 um give 62 tracks on each of
+Metal2 and Metal4 (0.48 um pitch) and 13 on TopMetal1 (2.28 um pitch), 137 in
+all, fewer than 140 even if every track were used, and it has no rows for
+repeaters along its 1,110 um. The pins therefore climb to the spine on
+TopMetal1 over ``u_part1`` and ``u_part3``, between the partitions' TopMetal1
+straps. Across
+400 um TopMetal1 has 400 / 2.28 = 175 tracks. A 2.2 um strap with its spacing
+on both sides blocks about 7.1 um, or 3 tracks, so with a VDD and VSS pair
+every 75.6 um (the kit's usual grid) about 5.3 x 6 = 32 tracks are lost and
+about 143 remain, with the channel's Metal2 and Metal4 tracks in reserve. The
+partition abstract must block TopMetal1 only under its own straps and pins,
+not over its whole area.
+
+SRAM placement
+~~~~~~~~~~~~~~
+
+In the partition's own frame the two bank SRAMs form a row along the north
+edge and the two map SRAMs a second row 230 um below it. Bank 0 and the map of
+lane 0 are on the west, bank 1 and the map of lane 1 on the east. Every SRAM
+faces its pins south toward its logic. The signal pins lie along the lower
+long edge, the data bits over the whole width and the clocks, addresses and
+enables near the middle, port A's group on the east side of it. The west SRAM
+of each row is placed in R0 and the east one in MY, so both port A groups lie
+on the side nearer the central channel. SRAMs are never rotated by 90 degrees.
+
+The bank queues and read-modify-write logic sit in the band between the rows,
+directly under the bank pins. The lane FIFOs, lookup, slot registers, binners
+and merge sit below the map row, next to the pin edge. Traffic between the two
+bands passes through the central channel, whose 200 um give 416 vertical
+tracks on each of Metal2 and Metal4 and leave rows for repeaters.
+
+Power grid and routing layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  ================  ================================================
+Level       Signals           Supply
+==========  ================  ================================================
+Partition   Metal1 to Metal5  Metal1 rails, Metal5 straps crossing each SRAM's
+                              Metal4 supply pins, TopMetal1 straps that carry
+                              the supply pins
+Top         Up to TopMetal1   Metal1 rails in the spine, TopMetal2 straps
+                              joined to every partition's TopMetal1 pins
+==========  ================  ================================================
+
+The top crosses the partitions only on TopMetal1, because the SRAM strips and
+the partitions' own routing take Metal1 to Metal5.
+
+Clock tree
+~~~~~~~~~~
+
+The top's tree runs from the ``clk`` pin along the spine to its middle and
+branches there to the four partition clock pins, each at the middle of its
+pin edge, about 820 um away. We plan about 2.0 ns from the pin to each
+partition's clock pin and about 2.5 ns inside a partition, 4.5 ns in all,
+which leaves 0.6 ns under the 5.1 ns cap. The spine's flops and the
+``axil_clk`` branch are balanced to the same insertion delay. With at most 8
+sinks a cluster, a few thousand sinks need four cluster levels (8^4 = 4,096).
+The ``A_CLK`` and ``B_CLK`` pins sit near the middle of each SRAM's pin edge
+and are balanced with the registers around them.
+
+Sizing
+------
+
+``QUEUE_DEPTH``, the bank write-queue depth, moves area most. We plan 16
+entries, and 8 to 32 are allowed at the same throughput. The first synthesis
+counts each level against the estimates of 13,000 cells a partition and
+15,000 for the top (67,000 in all), and the depth is then set within the range
+to come nearest them. It must not go below 12 without a workload run that shows
+the rate holds, because 5 to 7 bank credits are always in flight on the 6 to
+8 cycle loop. At 16 entries 9 to 11 remain for bursts, and at 8 almost none.
+
+Verification
+------------
+
+The self-checking top-level testbench is written from the interface
+specification by an engineer other than the RTL's author, and checks every
+drained beat against the reference model. It asserts that no credit counter
+underflows and no queue or skid buffer overflows, and the SRAM wrapper's
+collision assertion is active in every run. Mutants and coverage are run by
+the sign-off tool (``signoff``).
+
+The sustained workload offers an event on all eight lanes every cycle, with
+uniform pixels and timestamps and the evenly spread map (pixel ``i`` goes to
+two macro-pixels in different partitions with weight 2 each, and every
+macro-pixel takes the same share). The rate is the accepted events over the
+cycles of a steady window of at least 2,000 cycles, with the drain time
+reported apart. The bench prints it as
+``FIGURE sustained_events_per_kcycle N`` (goal at least 3500), and the run
+also gives the activity for power.
