@@ -1,0 +1,51 @@
+include = "signoff/mps_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/top/synth/mps_top.v"
+odb = "build/top/final/mps_top.odb"
+gds = "build/top/final/mps_top.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/mps_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mps_top_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/mps_top_capture.sdc"]
+
+# memories and the hardened partition
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "mps_part"
+lef = "build/part/views/mps_part.lef"
+gds = "build/part/final/mps_part.gds"
+lib = { slow = "build/part/views/mps_part_slow.lib", typical = "build/part/views/mps_part_typ.lib", fast = "build/part/views/mps_part_fast.lib" }
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones and the spine segments are stitched after global placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "each reset is released through a two-stage synchronizer on its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["shift", "capture"]
+reason = "with test_mode high the synchronizers are bypassed, so the tester drives both resets straight from their pins"
