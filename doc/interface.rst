@@ -43,7 +43,7 @@ Port                   Dir    Width  Function
 it likes. ``lane_pixel`` and ``lane_time`` are sampled only at a transfer.
 
 Histogram stream (east edge, ``clk``, AXI4-Stream)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =====================  =====  =====  ==============================================
 Port                   Dir    Width  Function
@@ -112,22 +112,28 @@ is answered on B. A read is answered on R. Every register and table word is
 changes nothing and is answered with SLVERR. An access to an address that the
 map below does not name is answered with SLVERR, with read data 0. Writes to
 read-only registers are ignored and answered with OKAY. The two low address
-bits are ignored.
+bits are ignored. A write and a read that are offered at the same edge are
+both taken, and the write is carried out first. Reserved bits read as 0.
+
+An answer to a register access comes 3 ``axil_clk`` cycles after the last of
+the write's address and data beats, or after the read address. GROUP
+accesses take 4 cycles and MAP accesses 5, because they go to a partition.
+The master must not rely on these figures, which are given for planning.
 
 Register map
 ~~~~~~~~~~~~
 
-===============================  ==========  ======  =================================
-Address                          Name        Access  Reset
-===============================  ==========  ======  =================================
-``0x0000``                       ID          RO      ``0x4d50_5301``
-``0x0004``                       CTRL        RW      ``0x0000_0000``
-``0x0008``                       STATUS      RO/W1C  ``0x0000_0001`` during clearing
-``0x000c``                       DRAIN_DELAY RW      ``0x0000_0010``
-``0x0010``                       FRAME       RO      ``0x0000_0000``
-``0x1000 + 4*m``, m = 0 to 63    GROUP[m]    RW      ``0x05ff_f000``
-``0x4000 + 0x800*l + 4*w``       MAP[l][w]   RW      kept through every reset
-===============================  ==========  ======  =================================
+===============================  ===========  ======  =================================
+Address                          Name         Access  Reset
+===============================  ===========  ======  =================================
+``0x0000``                       ID           RO      ``0x4d50_5301``
+``0x0004``                       CTRL         RW      ``0x0000_0000``
+``0x0008``                       STATUS       RO/W1C  ``0x0000_0001`` during clearing
+``0x000c``                       DRAIN_DELAY  RW      ``0x0000_0010``
+``0x0010``                       FRAME        RO      ``0x0000_0000``
+``0x1000 + 4*m``, m = 0 to 63    GROUP[m]     RW      ``0x05ff_f000``
+``0x4000 + 0x800*l + 4*w``       MAP[l][w]    RW      kept through every reset
+===============================  ===========  ======  =================================
 
 CTRL
 
@@ -166,7 +172,9 @@ Bits     Field        Function
 =======  ===========  ==========================================================
 11:0     RANGE_LOW    Lowest timestamp that is counted.
 23:12    RANGE_HIGH   Highest timestamp that is counted (inclusive).
-26:24    BIN_SHIFT    Bin width is ``2**BIN_SHIFT`` timestamp units.
+26:24    BIN_SHIFT    Bin width is ``2**BIN_SHIFT`` timestamp units. Values 0
+                      to 5 cover the whole timestamp range. 6 and 7 are
+                      stored and used by the same formula.
 31:27    reserved     Read as 0.
 =======  ===========  ==========================================================
 
@@ -265,10 +273,13 @@ GROUP or MAP write during a drain      Applies to the next frame. The drain does
                                        not read them.
 CTRL.PHASE write during traffic        Applies at once to later lookups. Events
                                        in flight may use either phase.
+CTRL.PHASE write in the cycle of a     The written value wins over the toggle.
+drain start with ALT_EN set
 Marker during a drain or before its    Held, one deep, and starts the next drain
-drain starts                           when the current one ends. That frame
-                                       holds no events, since the lanes stay
-                                       closed, so it drains as zeros.
+drain starts                           when the current one ends. Its
+                                       DRAIN_DELAY counts from that end. That
+                                       frame holds no events, since the lanes
+                                       stay closed, so it drains as zeros.
 A marker while one is already held     Dropped, and STATUS.OVERRUN is set.
 =====================================  ==========================================
 
@@ -286,26 +297,31 @@ Reset                  Effect
 ``rst_n`` alone        Clears every lane register, credit, buffer, queue and bank
                        pipeline, the drain and the frame sequencer, CTRL,
                        STATUS, DRAIN_DELAY, FRAME and every GROUP register.
-                       ``lane_ready`` and ``m_axis_tvalid`` fall at once. A
-                       drain in progress is abandoned without ``m_axis_tlast``.
-                       After the release the banks are cleared (512 cycles,
-                       STATUS.CLEARING), and ``lane_ready`` stays low until
-                       that ends. While the core is in reset or clearing,
-                       AWREADY and ARREADY are low, and an access that was
-                       already accepted is answered with SLVERR (read data 0).
+                       ``lane_ready``, ``m_axis_tvalid``, AWREADY and ARREADY
+                       fall at once. A drain in progress is abandoned without
+                       ``m_axis_tlast``. After the release the banks are
+                       cleared (512 cycles, STATUS.CLEARING), and
+                       ``lane_ready`` stays low until that ends. While the
+                       core is in reset or clearing, AWREADY and ARREADY are
+                       low. An access that was already accepted is answered
+                       with SLVERR (read data 0), and a write whose address
+                       was taken still takes its data beat first.
 ``axil_rst_n`` alone   Ends the AXI4-Lite transfers in flight: AWREADY,
                        WREADY, ARREADY, BVALID and RVALID fall at once. No
                        configuration, count or drain changes. A core-side
                        access already passed on completes whole or not at all,
                        and its answer is dropped. After the release AWREADY
                        and ARREADY stay low until the core side is idle.
-Both                   Both effects. ``axil_clk`` stops while both are asserted.
+Both                   Both effects. ``axil_clk`` stops 2 ``clk`` cycles after
+                       both are asserted and runs again 3 to 5 ``clk`` cycles
+                       after the first of them is released.
 =====================  ============================================================
 
 Minimum reset lengths: ``rst_n`` low for at least 4 ``clk`` cycles and
 ``axil_rst_n`` low for at least 4 ``axil_clk`` cycles (8 ``clk`` cycles).
-These cover the synchronizers and the one ``axil_clk`` edge at which the AXI
-side must see a core reset. Shorter pulses are not allowed.
+These cover the two-stage synchronizers and the copies of each reset that the
+other domain takes on ``clk`` before the crossing flops are cleared. Shorter
+pulses are not allowed.
 
 First access after a reset: after ``axil_rst_n`` ends, AWREADY and ARREADY
 rise once the core side is idle, and the master may offer an access from the
@@ -396,3 +412,20 @@ to the same partition has completed.
 
 After its reset the partition clears both bank SRAMs, one word of each per
 cycle, and reports ``drain_idle`` only once that is done.
+
+Latencies seen at the partition's ports, counted in ``clk`` edges from the
+edge at which the input is taken at the port:
+
+==================================  ========  ====================================
+From                                Edges     To
+==================================  ========  ====================================
+``drain_read``                      3         ``drain_valid`` and ``drain_data``
+``cfg_valid``, write or GROUP read  2         ``cfg_done``
+``cfg_valid``, map read             4         ``cfg_done`` with ``cfg_rdata``
+Any input that ends work            2         ``drain_idle`` high
+``slot_valid``                      2         bank queue write
+==================================  ========  ====================================
+
+An access to ``cfg_addr`` ``0x410`` to ``0x7ff`` has no effect and completes
+with read data 0. ``drain_idle`` does not count the partition's own drain
+reads, so it stays high during a drain.

@@ -69,25 +69,31 @@ The table counts edges from the one at which a lane handshake completes
 Edge   Level       Unit                               Registered at this edge
 =====  ==========  =================================  =========================================
 E0     top         lane ingress, west edge            Event, one lane credit consumed
-E1     partition   lane FIFO                          FIFO entry
+E1     partition   lane input register, FIFO          Event, or FIFO entry behind a stall
 E2     partition   map SRAM port A                    Pixel index as read address
 E3     partition   lookup register                    Map word, straight from ``A_DOUT``
 E4     partition   request outputs                    Two requests (group, weight, time)
 E5     top         spine skid buffers                 16 request streams
-E6     top         allocator, slot multiplexers       Up to 4 granted requests a partition
-E7     partition   slot registers                     4 slots
-E8     partition   binners                            Range gate and bin, or dropped
-E9     partition   merge, bank queue write            Merged requests, up to 4 entries a bank
-E10    partition   bank SRAM port A                   Queue head as read address
-E11    partition   read register                      Bank word
-E12    partition   bank SRAM port B                   Forwarded, saturating sum
+E6     top         allocator                          Grants, bank credits consumed
+E7     top         slot multiplexers                  Up to 4 granted requests a partition
+E8     partition   slot registers                     4 slots
+E9     partition   binners                            Range gate and bin, or dropped
+E10    partition   merge, bank queue write            Merged requests, up to 4 entries a bank
+E11    partition   bank SRAM port A                   Queue head as read address
+E12    partition   read register                      Bank word
+E13    partition   bank SRAM port B                   Forwarded, saturating sum
 =====  ==========  =================================  =========================================
 
-As planned, an event reaches its count at E12, four cycles inside the limit
-of 16 cycles from the lane handshake to the bank write. The spare cycles are
-kept for stages that timing closure may need: an allocator split into two
-stages, a binner split, and a transit register for the lanes that cross the
-spine. A queue that is empty at E9 passes its new entry straight to E10.
+The plan had the allocation and the slot multiplexers in one cycle (E6). The
+allocation alone is a count of up to four grants a bank over 16 skid heads,
+and the 16-way multiplexer behind it crosses the spine, together about 25
+gate levels and long wires. We registered the grants first, so the slot
+registers moved to E7 and used one of the four reserve cycles. An event
+reaches its count at E13, three cycles inside the limit of 16 cycles from the
+lane handshake to the bank write. The remaining spare cycles are kept for a
+binner split and a transit register for the lanes that cross the spine. A
+lane FIFO that is empty passes its new event straight to E2, and a bank queue
+that is empty passes its new entry straight to E11.
 
 Flow control
 ------------
@@ -112,13 +118,14 @@ Loop            Credits          Length  Rate allowed            Needed
 Lane            8                5       8 / 5 = 1.6, capped     0.44
                                          at 1 by the handshake
 Request stream  4                4 (5)   4 / 4 = 1.0 (0.8)       0.44
-Bank            ``QUEUE_DEPTH``  6 (8)   16 / 6 = 2.7 (2.0)      0.875
+Bank            ``QUEUE_DEPTH``  7 (8)   16 / 7 = 2.3 (2.0)      0.875
 ==============  ===============  ======  ======================  =======
 
-Figures in parentheses include the reserve stages, since the allocator split
-adds a cycle to the request loop and the allocator and binner splits add two
-to the bank loop. A split allocator must subtract the grants still in flight
-from the bank credit counts, so that a queue never overflows. ``lane_ready``
+Figures in parentheses are for the worst case. A request credit needed one
+cycle early by back-to-back lookups makes the request loop 5 cycles, and a
+binner split would make the bank loop 8. The credit counters drop at the
+grant (E6), ahead of the slot multiplexers, so no grant in flight is left
+out of a bank's count and a queue can never overflow. ``lane_ready``
 is a flop at the west edge, set from the lane's credit counter.
 
 A bank performs at most one read-modify-write a cycle, so the ceiling is 8
