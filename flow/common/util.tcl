@@ -1,0 +1,269 @@
+# Procedures common to the physical stages of both levels
+
+# Library views
+
+proc read_views {corner} {
+  set platform $::env(PLATFORM_DIR)
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  read_lef $platform/lef/$::sram_master.lef
+  foreach lef $::extra_lefs {
+    read_lef $lef
+  }
+  foreach lib [dict get $::corner_libs $corner] {
+    read_liberty $platform/lib/$lib
+  }
+  foreach lib [dict get $::extra_libs $corner] {
+    read_liberty $lib
+  }
+}
+
+proc read_stage {odb} {
+  read_views slow
+  read_db $odb
+}
+
+# Write through a temporary file, so that make never sees half a database.
+proc write_stage {odb} {
+  write_db $odb.part
+  file rename -force $odb.part $odb
+}
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[block] getDbUnitsPerMicron])}]
+}
+
+proc snap_down {value grid {origin 0.0}} {
+  return [expr {$origin + floor(($value - $origin) / $grid + 1e-6) * $grid}]
+}
+
+proc macros {} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc insts_of_master {master} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
+}
+
+# Flow SDC
+#
+# OpenSTA only warns about an object that matches nothing, so every warning
+# while the SDC is read stops the stage.
+proc read_flow_sdc {sdc} {
+  tee -quiet -variable text [list read_sdc $sdc]
+  puts -nonewline $text
+  set unmatched [regexp -all -inline -line {^\[WARNING STA-[0-9]+\].*$} $text]
+  if {[llength $unmatched] > 0} {
+    utl::error FLW 1 "[llength $unmatched] warnings while reading $sdc, first: [lindex $unmatched 0]"
+  }
+}
+
+# check_setup also lists endpoints that only a set_max_delay bounds (the
+# reset inputs), so an endpoint with a finite slack counts as constrained.
+# Before stitching every SCD pin is open and reads as unconstrained, so a
+# stage ahead of the stitch names those pins as expected.
+proc check_constraints {{open_scan_inputs 0}} {
+  tee -quiet -variable text { check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks }
+  set problems {}
+  set skipped 0
+  set bounded 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s+(\S+)$} $line -> name]} {
+      if {$open_scan_inputs && [string match */SCD $name]} {
+        incr skipped
+      } elseif {[has_slack $name]} {
+        incr bounded
+      } else {
+        lappend problems $name
+      }
+    } elseif {[string trim $line] ne "" && ![regexp {unconstrained endpoint} $line]} {
+      lappend problems $line
+    }
+  }
+  if {$skipped > 0} {
+    utl::info FLW 8 "$skipped open scan inputs wait for stitching"
+  }
+  if {$bounded > 0} {
+    utl::info FLW 13 "$bounded endpoints are bounded by an exception only"
+  }
+  foreach problem [lrange $problems 0 19] {
+    utl::warn FLW 9 "check_setup: $problem"
+  }
+  if {[llength $problems] > 0} {
+    utl::error FLW 2 "check_setup found [llength $problems] unconstrained or unclocked objects"
+  }
+}
+
+proc has_slack {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    return 0
+  }
+  foreach property {slack_max_rise slack_max_fall} {
+    set slack [get_property $pin $property]
+    if {$slack ne "" && $slack ne "INF" && abs($slack) < 1e20} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Macro legality
+#
+# Each macro is fixed, inside the core, on the manufacturing grid and never
+# turned by 90 degrees, and no two overlap, halos included.
+proc check_macros {halo} {
+  set tech [[block] getTech]
+  set grid [$tech getManufacturingGrid]
+  set core [[block] getCoreArea]
+  set errors {}
+  set boxes {}
+  foreach inst [macros] {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+      lappend errors "$name is [$inst getPlacementStatus], not fixed"
+    }
+    if {[$inst getOrient] ni {R0 MX MY R180}} {
+      lappend errors "$name is turned ([$inst getOrient])"
+    }
+    set origin [$inst getOrigin]
+    if {[lindex $origin 0] % $grid != 0 || [lindex $origin 1] % $grid != 0} {
+      lappend errors "$name is off the manufacturing grid at $origin"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend errors "$name lies outside the core"
+    }
+    set margin [dbu $halo]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    foreach {other other_box} $boxes {
+      lassign $other_box ox0 oy0 ox1 oy1
+      if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+        lappend errors "$name and $other are closer than the halo of $halo um"
+      }
+    }
+    lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach error $errors {
+    utl::warn FLW 3 $error
+  }
+  if {[llength $errors] > 0} {
+    utl::error FLW 4 "[llength $errors] illegal macro placements"
+  }
+}
+
+# Supplies
+proc check_supplies {nets} {
+  set open 0
+  foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        utl::warn FLW 5 "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    utl::error FLW 6 "$open supply pins are unconnected"
+  }
+  foreach net $nets {
+    check_power_grid -net $net
+  }
+}
+
+# Timing and area report of a placed stage
+proc report_stage {report} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+
+  close [open $report w]
+  tee -append -file $report {report_design_area}
+  tee -append -file $report {report_worst_slack -max}
+  tee -append -file $report {report_tns}
+  tee -append -file $report {report_checks -path_delay max -group_path_count 10 -format end}
+
+  # Ports that reach every flop (scan enable, test mode, reset) head the
+  # list until they are buffered properly, so the paths that registers and
+  # SRAMs launch are listed apart.
+  set launch [all_registers -clock_pins]
+  tee -append -file $report [list report_checks -path_delay max -from $launch -group_path_count 10 -format end]
+  tee -append -file $report [list report_checks -path_delay max -from $launch -group_path_count 3 -fields {slew cap fanout} -digits 3]
+}
+
+# Net of a port, made if the netlist left the port unconnected
+proc port_net {name} {
+  set bterm [[block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 7 "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [block] $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Spread pins evenly between two positions along one edge, on tracks
+proc spread_pins {names edge layer from to size track} {
+  set die [[block] getDieArea]
+  set count [llength $names]
+  set step [expr {($to - $from) / max($count, 1)}]
+  set position [expr {$from + $step / 2}]
+  foreach name $names {
+    set on_track [expr {round($position / $track) * $track}]
+    switch $edge {
+      south { set location [list $on_track [expr {[microns [$die yMin]] + [lindex $size 1] / 2}]] }
+      north { set location [list $on_track [expr {[microns [$die yMax]] - [lindex $size 1] / 2}]] }
+      west  { set location [list [expr {[microns [$die xMin]] + [lindex $size 0] / 2}] $on_track] }
+      east  { set location [list [expr {[microns [$die xMax]] - [lindex $size 0] / 2}] $on_track] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -placed_status
+    set position [expr {$position + $step}]
+  }
+}
+
+# Bits of a bus port, lowest first, or the port itself
+proc port_bits {prefix} {
+  set bits {}
+  foreach bterm [[block] getBTerms] {
+    set name [$bterm getName]
+    if {$name eq $prefix} {
+      lappend bits [list 0 $name]
+    } elseif {[regexp "^${prefix}\\\[(\[0-9\]+)\\\]$" $name -> index]} {
+      lappend bits [list $index $name]
+    }
+  }
+  if {[llength $bits] == 0} {
+    utl::error FLW 12 "no port matches $prefix"
+  }
+  return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
+}

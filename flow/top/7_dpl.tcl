@@ -1,0 +1,28 @@
+# Top buffering and detailed placement of the spine
+source [file join [file dirname [info script]] .. common util.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+read_stage $::env(IN)
+read_flow_sdc $::env(SDC)
+check_constraints
+
+set_routing_layers -signal [join $signal_layers -]
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Scan enable, test mode and the resets reach every flop, and only
+# repair_design buffers them to the kit's fanout and slew limits.
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# New buffers need their supplies
+global_connect
+check_supplies $supply_nets
+
+report_stage $::env(REPORT)
+
+write_stage $::env(OUT)
