@@ -1,0 +1,79 @@
+# Breezeway-MPS build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
+PLATFORM_COPY := build/platform/ihp-sg13g2
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+
+.PHONY: platform synth-part synth-top check-cells check-cells-selftest
+
+# restricted platform
+platform:
+	python3 flow/platform.py $(PLATFORM_COPY)
+
+# synthesis
+# A level is synthesized again when the digest of its RTL, settings, SDC and
+# platform changes, whatever the files' dates say.
+# yosys-slang writes a black box's parameters, its genvars among them, onto
+# each instance, and OpenROAD's Verilog reader rejects them. No cell in the
+# netlist takes a parameter, so we drop every such block from the copy.
+# $(1) level, $(2) top module, $(3) ORFS target under the results folder
+define synthesize
+	@set -eo pipefail; \
+	folder=build/$(1)/synth; \
+	results=$$folder/results/ihp-sg13g2/$(2)/base; \
+	digest=$$(sha256sum Makefile rtl/*.sv flow/synth/$(1).mk constraints/$(2).sdc \
+	  $(PLATFORM_COPY).sha256 | sha256sum | cut -d' ' -f1); \
+	if [ -f $$folder/$(2).v ] && [ "$$digest" = "$$(cat $$folder/inputs.sha256 2>/dev/null)" ]; then \
+	  echo "synth-$(1): $$folder/$(2).v is up to date"; \
+	  exit 0; \
+	fi; \
+	rm -f $$folder/$(2).v $$folder/inputs.sha256; \
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/synth/$(1).mk clean_synth; \
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/synth/$(1).mk $(CURDIR)/$$results/$(3); \
+	perl -0pe 's/[ \t]*#\((?:[^()]|\([^()]*\))*\)(?=\s+\\?\S+\s*\()//g' \
+	  $$results/1_2_yosys.v > $$folder/$(2).v; \
+	echo $$digest > $$folder/inputs.sha256; \
+	echo "synth-$(1): wrote $$folder/$(2).v"
+endef
+
+synth-part: platform
+	$(call synthesize,part,mps_part,1_synth.odb)
+
+# The partition has no LEF until its abstract is written, so the top stops
+# at the Yosys netlist.
+synth-top: platform
+	$(call synthesize,top,mps_top,1_2_yosys.v)
+
+# approved cells
+PART_NETLIST ?= build/part/synth/mps_part.v
+TOP_NETLIST ?= build/top/synth/mps_top.v
+
+check-cells: synth-part synth-top
+	python3 scripts/check_cells.py $(PART_NETLIST) --top mps_part \
+	  --report build/part/synth/cell_usage.txt
+	python3 scripts/check_cells.py $(TOP_NETLIST) --top mps_top --allow mps_part \
+	  --report build/top/synth/cell_usage.txt
+
+# The check must pass a clean netlist and reject a removed cell and a gate
+# that synthesis left unmapped.
+check-cells-selftest:
+	python3 scripts/check_cells.py tests/cases/check_cells_clean.v --top check_cells_case >/dev/null
+	$(call rejects,mux4,1 x sg13g2_mux4_1 (removed from the approved list))
+	$(call rejects,unmapped,unmapped logic 'assign chosen = data[select]')
+	@echo "check-cells-selftest: PASS"
+
+# $(1) case in tests/cases, $(2) the line that the check must print
+define rejects
+	@if output=$$(python3 scripts/check_cells.py tests/cases/check_cells_$(1).v --top check_cells_case 2>&1); then \
+	  echo "check_cells passed tests/cases/check_cells_$(1).v"; \
+	  exit 1; \
+	fi; \
+	grep -F "$(2)" <<< "$$output" || { echo "$$output"; echo "check_cells did not report: $(2)"; exit 1; }
+endef
+
+-include flow/pnr.mk

@@ -1,0 +1,9 @@
+# mps_part sign-off constraints, scan capture mode
+
+# capture mode
+# scan_en low lets every flop capture its functional input.
+set_case_analysis 0 [get_ports scan_en]
+# test_mode high keeps the local reset synchronizer bypassed, as in shift.
+set_case_analysis 1 [get_ports test_mode]
+
+source [file join [file dirname [info script]] mps_part_scan.sdc]
