@@ -77,3 +77,8 @@ define rejects
 endef
 
 -include flow/pnr.mk
+
+# CI: the test command named in the README
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -42,3 +42,24 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "with test_mode high the synchronizer is bypassed, so the tester drives the reset straight from its pin"
+
+# port budgets
+# The spine drives every partition input from a flop and takes every output
+# into a flop, and the partition registers both sides next to its pins. The
+# period less the uncertainty and about 0.25 ns of skew between the levels is
+# split evenly between the spine's wires and the partition's.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 20

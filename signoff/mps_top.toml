@@ -26,9 +26,9 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "mps_part"
-lef = "build/part/views/mps_part.lef"
+lef = "build/part/pnr/mps_part.lef"
 gds = "build/part/final/mps_part.gds"
-lib = { slow = "build/part/views/mps_part_slow.lib", typical = "build/part/views/mps_part_typ.lib", fast = "build/part/views/mps_part_fast.lib" }
+lib = { slow = "build/part/pnr/mps_part_slow.lib", typical = "build/part/pnr/mps_part_typ.lib", fast = "build/part/pnr/mps_part_fast.lib" }
 
 # scan
 [[inserted]]
@@ -49,3 +49,30 @@ scheme = "other"
 from = ["rst_n", "axil_rst_n"]
 modes = ["shift", "capture"]
 reason = "with test_mode high the synchronizers are bypassed, so the tester drives both resets straight from their pins"
+
+# ports that the specification budgets only in test modes
+# The clock and both resets are driven like every other port. Scan pins are
+# static in operation, so they have a driver and a load but no budget there.
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 20
