@@ -1424,7 +1424,8 @@ module mps_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // saturation: two lanes of each partition on one count, 12 a cycle
+  // saturation: two lanes of each partition on one count, 12 a cycle,
+  // then every stream on one bank
 
   task automatic test_saturation();
     bring_up();
@@ -1457,6 +1458,8 @@ module mps_tb;
     step(300);
     stop_traffic();
     end_frame();
+
+    contention_frames();
   endtask
 
   // ------------------------------------------------------------------
@@ -1585,6 +1588,122 @@ module mps_tb;
     status_check(32'h0000_0300, 32'h0, "after clearing DRAIN_WAITED");
     reg_check(ADDR_FRAME);
     reg_check(ADDR_CTRL);
+  endtask
+
+  // ------------------------------------------------------------------
+  // contention on one bank
+
+  task automatic wait_scripted(int lane);
+    longint start;
+    start = cycle;
+    while (script_pixel[lane].size() > 0 || lane_valid[lane]) begin
+      step(1);
+      if (cycle - start > 2000) begin
+        fail($sformatf("lane %0d never took its scripted events", lane));
+        return;
+      end
+    end
+  endtask
+
+  task automatic contention_frames();
+    logic [7:0] first;
+    logic [7:0] second;
+    int low;
+    int lane;
+
+    // Every lane at full rate on the odd macro-pixels of partition 1. Narrow
+    // range gates drop most requests and return their credits at once, so
+    // that up to 16 heads meet an allowance of four in every priority order.
+    for (int m = 17; m < 32; m += 2) begin
+      low = random_below(3000);
+      reg_write(group_address(m), group_word(low, low + 300 + random_below(200), 2));
+    end
+    for (int l = 0; l < LANES; l++) begin
+      for (int pixel = 32; pixel < 64; pixel++) begin
+        first = destination(1 + random_below(3), 17 + 2 * random_below(8));
+        second = destination(1 + random_below(3), 17 + 2 * random_below(8));
+        reg_write(map_address(l, pixel), map_word(first, second, first, second));
+      end
+    end
+    set_traffic(100, 32, 32);
+    step(600);
+    stop_traffic();
+
+    // then in bursts, with some second destinations unused
+    for (int l = 0; l < LANES; l++) begin
+      for (int pixel = 32; pixel < 64; pixel += 3) begin
+        first = destination(1 + random_below(3), 17 + 2 * random_below(8));
+        reg_write(map_address(l, pixel), map_word(first, 8'h00, first, 8'h00));
+      end
+    end
+    for (int burst = 0; burst < 16; burst++) begin
+      set_traffic(100, 32, 32);
+      step(10 + random_below(60));
+      set_traffic(0, 32, 32);
+      step(random_below(40));
+    end
+    stop_traffic();
+
+    // then with each destination on that bank or on bank 0 of partition 2,
+    // so that the heads on the busy bank are an ever-changing subset
+    for (int m = 32; m < 48; m += 2) begin
+      low = random_below(3000);
+      reg_write(group_address(m), group_word(low, low + 300 + random_below(200), 2));
+    end
+    for (int l = 0; l < LANES; l++) begin
+      for (int pixel = 32; pixel < 64; pixel++) begin
+        first = destination(1 + random_below(3), 17 + 2 * random_below(8) + 15 * random_below(2));
+        second = destination(1 + random_below(3), 17 + 2 * random_below(8) + 15 * random_below(2));
+        reg_write(map_address(l, pixel), map_word(first, second, first, second));
+      end
+    end
+    set_traffic(100, 32, 32);
+    step(1000);
+    stop_traffic();
+    end_frame();
+
+    // Lanes other than 0 and 4 keep bank 0 of partition 0 full, each event on
+    // two words of it. Lane 0 or 4, empty until then, sends four events with
+    // destination 1 there, which fill that stream's spine buffer, and then an
+    // event with destination 0 alone to an idle bank. Nothing contends with
+    // that event, so it is counted within 16 cycles, before a GROUP write
+    // that would drop it. The GROUP goes back once the event is surely in.
+    for (int l = 0; l < LANES; l++) begin
+      for (int pixel = 0; pixel < 32; pixel++) begin
+        first = destination(1, 2 * random_below(8));
+        second = destination(1, 2 * random_below(8));
+        reg_write(map_address(l, pixel), map_word(first, second, first, second));
+      end
+      first = destination(1, 32);
+      second = destination(1, 2 * random_below(8));
+      reg_write(map_address(l, 100), map_word(first, second, first, second));
+      first = destination(1, 49);
+      reg_write(map_address(l, 128), map_word(first, 8'h00, first, 8'h00));
+    end
+    for (int l = 0; l < LANES; l++) begin
+      lane_rate[l] = l % 4 == 0 ? 0 : 100;
+      pixel_base[l] = 0;
+      pixel_span[l] = 32;
+    end
+    for (int round = 0; round < 40; round++) begin
+      lane = round % 2 == 0 ? 4 : 0;
+      step(40 + random_below(16));
+      for (int k = 0; k < 4; k++) begin
+        script_pixel[lane].push_back(100);
+        script_time[lane].push_back(random_below(4096));
+      end
+      wait_scripted(lane);
+      step(4 + random_below(4));
+      script_pixel[lane].push_back(128);
+      script_time[lane].push_back(32 * round);
+      wait_scripted(lane);
+      step(16);
+      reg_write(group_address(49), group_word(4095, 4095, 5));
+      step(40);
+      reg_write(group_address(49), GROUP_RESET);
+    end
+    stop_traffic();
+    end_frame();
   endtask
 
   // ------------------------------------------------------------------
