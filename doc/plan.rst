@@ -85,10 +85,21 @@ E13    partition   bank SRAM port B                   Forwarded, saturating sum
 =====  ==========  =================================  =========================================
 
 The plan had the allocation and the slot multiplexers in one cycle (E6). The
-allocation alone is a count of up to four grants a bank over 16 skid heads,
-and the 16-way multiplexer behind it crosses the spine, together about 25
-gate levels and long wires. We registered the grants first, so the slot
-registers moved to E7 and used one of the four reserve cycles. An event
+allocation is a count of the grants each bank can take over the skid heads,
+and the multiplexer behind it crosses the spine, together about 25 gate
+levels and long wires. We registered the grants first, so the slot registers
+moved to E7 and used one of the four reserve cycles.
+
+Slots ``2l`` and ``2l+1`` of every partition take only the eight streams of
+local lane ``l`` (both destinations, from all four partitions), so each slot
+is an 8-way choice. A request is eligible only while its bank still has a
+credit after the same-bank requests ahead of it, and each pool takes its
+first two eligible requests in a priority order that rotates every cycle.
+Every stream comes first once in 16 cycles and then needs one credit, so no
+stream starves. Against a full 16-way choice this cut the crossbar from
+16,852 to 13,526 cells (Yosys, slow library) for 0.4% of the workload rate
+(3746 against 3762 events per 1,000 cycles). A plain ``s mod 4`` assignment
+would have halved it but lost 1.8% to 3.1% of the rate. An event
 reaches its count at E13, three cycles inside the limit of 16 cycles from the
 lane handshake to the bank write. The remaining spare cycles are kept for a
 binner split and a transit register for the lanes that cross the spine. A

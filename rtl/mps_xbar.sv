@@ -1,9 +1,10 @@
 // Spine crossbar between the partitions' request streams and their slots.
-// Each of the 16 request streams lands in a four-entry skid buffer. Every
-// cycle the allocator grants, for each partition, up to four skid heads
-// against the bank credits, in a priority order that rotates by one stream a
-// cycle, and pops them. The grants are registered with a copy of the heads,
-// and the slot multiplexers turn them into the slot registers one cycle later.
+// Slots 2l and 2l+1 of a partition serve only the eight lane-l streams of
+// the four source partitions, and take the first two eligible ones in an
+// order that rotates every cycle. A request is eligible when its bank has a
+// credit left after the requests for that bank ahead of it, so every winner
+// is granted. The grants are registered as slot selects, and the slot
+// registers load the granted skid entries one cycle later.
 module mps_xbar #(
   parameter int QUEUE_DEPTH = mps_pkg::QUEUE_DEPTH
 ) (
@@ -21,6 +22,8 @@ module mps_xbar #(
   localparam int STREAMS = 16;
   localparam int PARTS = mps_pkg::PARTS;
   localparam int SLOTS = 4;
+  localparam int POOLS = 2;
+  localparam int CANDIDATES = STREAMS / POOLS;
   localparam int SKID_DEPTH = mps_pkg::SKID_DEPTH;
   localparam int REQ_W = mps_pkg::REQ_W;
   localparam int SLOT_W = mps_pkg::SLOT_W;
@@ -36,28 +39,40 @@ module mps_xbar #(
 
   localparam int CREDIT_W = width_for(QUEUE_DEPTH);
 
-  // Counts that only matter up to four are kept as thermometer codes,
-  // bit k set when the count is at least k+1.
-  function automatic logic [3:0] therm_sum(logic [3:0] a, logic [3:0] b);
-    logic [3:0] sum;
-    sum[0] = a[0] | b[0];
-    sum[1] = a[1] | b[1] | (a[0] & b[0]);
-    sum[2] = a[2] | b[2] | (a[1] & b[0]) | (a[0] & b[1]);
-    sum[3] = a[3] | b[3] | (a[2] & b[0]) | (a[1] & b[1]) | (a[0] & b[2]);
-    return sum;
+  // Counts of up to four are kept as thermometer codes, bit k set when the
+  // count is at least k+1.
+  function automatic logic [3:0] therm_count(logic [3:0] bits);
+    logic [3:0] count;
+    count[0] = |bits;
+    count[1] = (bits[0] & (bits[1] | bits[2] | bits[3])) | (bits[1] & (bits[2] | bits[3])) | (bits[2] & bits[3]);
+    count[2] = (bits[0] & bits[1] & (bits[2] | bits[3])) | (bits[2] & bits[3] & (bits[0] | bits[1]));
+    count[3] = &bits;
+    return count;
   endfunction
 
-  function automatic logic [3:0] therm_count(logic [STREAMS-1:0] bits);
-    logic [STREAMS-1:0][3:0] level;
-    for (int i = 0; i < STREAMS; i++) begin
-      level[i] = {3'b000, bits[i]};
-    end
-    for (int width = STREAMS / 2; width >= 1; width = width / 2) begin
-      for (int i = 0; i < width; i++) begin
-        level[i] = therm_sum(level[2 * i], level[2 * i + 1]);
-      end
-    end
-    return level[0];
+  // Thermometer counts up to two, of four and of eight bits
+  function automatic logic [1:0] two_of_four(logic [3:0] bits);
+    logic [1:0] count;
+    count[0] = |bits;
+    count[1] = (bits[0] & (bits[1] | bits[2] | bits[3])) | (bits[1] & (bits[2] | bits[3])) | (bits[2] & bits[3]);
+    return count;
+  endfunction
+
+  function automatic logic [1:0] two_of_eight(logic [7:0] bits);
+    logic [1:0] low;
+    logic [1:0] high;
+    logic [1:0] count;
+    low = two_of_four(bits[3:0]);
+    high = two_of_four(bits[7:4]);
+    count[0] = low[0] | high[0];
+    count[1] = low[1] | high[1] | (low[0] & high[0]);
+    return count;
+  endfunction
+
+  // Candidate c of pool l is stream 4i + 2l + d of source partition i, with
+  // c = 2i + d.
+  function automatic int stream_of(int l, int c);
+    return 4 * (c / 2) + 2 * l + c % 2;
   endfunction
 
   function automatic logic [2:0] therm_to_binary(logic [3:0] therm);
@@ -66,6 +81,22 @@ module mps_xbar #(
     value[1] = therm[1] & ~therm[3];
     value[0] = (therm[0] & ~therm[1]) | (therm[2] & ~therm[3]);
     return value;
+  endfunction
+
+  // Bits j that come before bit i in a cyclic order starting at the first
+  // set bit of from_start.
+  function automatic logic [7:0] ahead_of(logic [7:0] from_start, int i);
+    logic [7:0] mask;
+    for (int j = 0; j < 8; j++) begin
+      if (j < i) begin
+        mask[j] = from_start[j] | ~from_start[i];
+      end else if (j > i) begin
+        mask[j] = from_start[j] & ~from_start[i];
+      end else begin
+        mask[j] = 1'b0;
+      end
+    end
+    return mask;
   endfunction
 
   // Skid buffers
@@ -122,130 +153,163 @@ module mps_xbar #(
     end
   end
 
-  // Allocator
+  // Priority rotation
 
-  // from_start[k] is set when stream k is at or after the stream that has
-  // first priority in this cycle. Both rotate by one stream every cycle.
-  logic [3:0]         priority_start;
-  logic [STREAMS-1:0] from_start;
-  logic [3:0]         next_start;
+  // Each pool's first candidate is turn[2:0] and the first pool for credits
+  // is turn[3]. Over 16 cycles every stream is once first in the first pool,
+  // and then its grant needs only one credit of its bank. The masks of
+  // candidates ahead are registered, because every pool of every partition
+  // reads them.
+  logic [3:0]                            turn;
+  logic [3:0]                            next_turn;
+  logic [CANDIDATES-1:0]                 next_from_start;
+  logic [CANDIDATES-1:0][CANDIDATES-1:0] candidate_ahead;
+  logic                                  pool_first;
 
-  assign next_start = priority_start + 4'd1;
+  assign next_turn = turn + 4'd1;
+  assign pool_first = turn[3];
+
+  always_comb begin
+    for (int c = 0; c < CANDIDATES; c++) begin
+      next_from_start[c] = 3'(c) >= next_turn[2:0];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      priority_start <= '0;
-      from_start <= '1;
+      turn <= '0;
+      for (int c = 0; c < CANDIDATES; c++) begin
+        candidate_ahead[c] <= ahead_of('1, c);
+      end
     end else begin
-      priority_start <= next_start;
-      for (int k = 0; k < STREAMS; k++) begin
-        from_start[k] <= 4'(k) >= next_start;
+      turn <= next_turn;
+      for (int c = 0; c < CANDIDATES; c++) begin
+        candidate_ahead[c] <= ahead_of(next_from_start, c);
       end
     end
   end
 
-  logic [STREAMS-1:0][STREAMS-1:0]        ahead;
-  logic [STREAMS-1:0][STREAMS-1:0]        same_ahead;
-  logic [STREAMS-1:0][STREAMS-1:0]        other_ahead;
-  logic [STREAMS-1:0][3:0]                count_same;
-  logic [STREAMS-1:0][3:0]                count_other;
-  logic [PARTS-1:0][1:0][STREAMS-1:0]     class_request;
-  logic [PARTS-1:0][1:0][3:0]             requested;
-  logic [PARTS-1:0][1:0][3:0]             limit;
-  logic [PARTS-1:0][1:0][3:0]             eligible;
-  logic [PARTS-1:0][1:0][3:0]             taken;
-  logic [PARTS-1:0]                       over_four;
-  logic [PARTS-1:0][3:0]                  bank0_share;
-  logic [PARTS-1:0][3:0]                  bank1_share;
-  logic [STREAMS-1:0][3:0]                own_taken;
-  logic [STREAMS-1:0][3:0]                other_taken;
-  logic [STREAMS-1:0][3:0]                slot_therm;
-  logic [STREAMS-1:0][1:0]                slot_index;
-  logic [CREDIT_W-1:0]                    credit [PARTS][2];
+  // Allocator
+
+  // A candidate is eligible when its bank has more credits than there are
+  // requesters of that bank ahead of it in the partition's order, which runs
+  // through the first pool and then the second. Only the first two of a
+  // pool can win, so the first pool counts for at most two a bank. Each pool
+  // then takes its first two eligible candidates, so no winner is refused.
+  logic [CREDIT_W-1:0]                                     credit [PARTS][2];
+  logic [PARTS-1:0][1:0][3:0]                              room;
+  logic [POOLS-1:0][CANDIDATES-1:0]                        candidate_bank;
+  logic [PARTS-1:0][POOLS-1:0][CANDIDATES-1:0]             request;
+  logic [PARTS-1:0][1:0][POOLS-1:0][CANDIDATES-1:0]        bank_request;
+  logic [PARTS-1:0][1:0][POOLS-1:0][1:0]                   earlier_pool;
+  logic [PARTS-1:0][1:0][POOLS-1:0][CANDIDATES-1:0][1:0]   same_before;
+  logic [PARTS-1:0][1:0][POOLS-1:0][CANDIDATES-1:0][2:0]   bank_before;
+  logic [PARTS-1:0][1:0][POOLS-1:0][CANDIDATES-1:0]        bank_eligible;
+  logic [PARTS-1:0][POOLS-1:0][CANDIDATES-1:0]             eligible;
+  logic [PARTS-1:0][POOLS-1:0][CANDIDATES-1:0][1:0]        count_before;
+  logic [PARTS-1:0][SLOTS-1:0][CANDIDATES-1:0]             winner;
+  logic [PARTS-1:0][1:0][SLOTS-1:0]                        bank_winner;
+  logic [PARTS-1:0][1:0][3:0]                              taken;
 
   always_comb begin
-    // j is ahead of s when it comes earlier in the order starting at priority_start
-    for (int s = 0; s < STREAMS; s++) begin
-      for (int j = 0; j < STREAMS; j++) begin
-        if (j < s) begin
-          ahead[s][j] = from_start[j] | ~from_start[s];
-        end else if (j > s) begin
-          ahead[s][j] = from_start[j] & ~from_start[s];
-        end else begin
-          ahead[s][j] = 1'b0;
-        end
-      end
-    end
-
-    // requests ahead to the same partition
-    for (int s = 0; s < STREAMS; s++) begin
-      for (int j = 0; j < STREAMS; j++) begin
-        same_ahead[s][j] = ahead[s][j] & head_valid[j] & (head_part[j] == head_part[s]) & (head_bank[j] == head_bank[s]);
-        other_ahead[s][j] = ahead[s][j] & head_valid[j] & (head_part[j] == head_part[s]) & (head_bank[j] != head_bank[s]);
-      end
-      count_same[s] = therm_count(same_ahead[s]);
-      count_other[s] = therm_count(other_ahead[s]);
-    end
-
-    // grants per bank
     for (int p = 0; p < PARTS; p++) begin
       for (int b = 0; b < 2; b++) begin
-        for (int j = 0; j < STREAMS; j++) begin
-          class_request[p][b][j] = head_valid[j] & (head_part[j] == 2'(p)) & (head_bank[j] == 1'(b));
+        for (int c = 0; c < 4; c++) begin
+          room[p][b][c] = credit[p][b] > CREDIT_W'(c);
         end
-        requested[p][b] = therm_count(class_request[p][b]);
-        for (int k = 0; k < 4; k++) begin
-          limit[p][b][k] = credit[p][b] > CREDIT_W'(k);
-        end
-        eligible[p][b] = requested[p][b] & limit[p][b];
       end
     end
 
-    // When both banks together have more than four eligible requests, each
-    // bank gets at least two slots if it can use them, and the other the rest.
-    for (int p = 0; p < PARTS; p++) begin
-      over_four[p] = (eligible[p][0][0] & eligible[p][1][3])
-                   | (eligible[p][0][1] & eligible[p][1][2])
-                   | (eligible[p][0][2] & eligible[p][1][1])
-                   | (eligible[p][0][3] & eligible[p][1][0]);
-      bank0_share[p] = eligible[p][0] & ({~eligible[p][1][0], ~eligible[p][1][1], ~eligible[p][1][2], ~eligible[p][1][3]} | 4'b0011);
-      bank1_share[p] = {~bank0_share[p][0], ~bank0_share[p][1], ~bank0_share[p][2], ~bank0_share[p][3]};
-      taken[p][0] = over_four[p] ? bank0_share[p] : eligible[p][0];
-      taken[p][1] = over_four[p] ? bank1_share[p] : eligible[p][1];
+    for (int l = 0; l < POOLS; l++) begin
+      for (int c = 0; c < CANDIDATES; c++) begin
+        candidate_bank[l][c] = head_bank[stream_of(l, c)];
+      end
     end
 
-    // A stream is granted when it is among the first taken[p][b] of its bank,
-    // and its slot is the number of grants ahead of it in the partition.
-    for (int s = 0; s < STREAMS; s++) begin
-      own_taken[s] = taken[head_part[s]][head_bank[s]];
-      other_taken[s] = taken[head_part[s]][~head_bank[s]];
-      grant[s] = head_valid[s] & (|(own_taken[s] & ~count_same[s]));
-      slot_therm[s] = therm_sum(count_same[s], count_other[s] & other_taken[s]);
-      slot_index[s] = slot_therm[s][1] ? {1'b1, slot_therm[s][2]} : {1'b0, slot_therm[s][0]};
+    // credit check
+    for (int p = 0; p < PARTS; p++) begin
+      for (int l = 0; l < POOLS; l++) begin
+        for (int c = 0; c < CANDIDATES; c++) begin
+          request[p][l][c] = head_valid[stream_of(l, c)] & (head_part[stream_of(l, c)] == 2'(p));
+        end
+        bank_request[p][0][l] = request[p][l] & ~candidate_bank[l];
+        bank_request[p][1][l] = request[p][l] & candidate_bank[l];
+      end
+      for (int b = 0; b < 2; b++) begin
+        for (int l = 0; l < POOLS; l++) begin
+          earlier_pool[p][b][l] = (1'(l) == pool_first) ? 2'b00 : two_of_eight(bank_request[p][b][1 - l]);
+          for (int c = 0; c < CANDIDATES; c++) begin
+            same_before[p][b][l][c] = two_of_eight(bank_request[p][b][l] & candidate_ahead[c]);
+            bank_before[p][b][l][c][0] = same_before[p][b][l][c][0] | earlier_pool[p][b][l][0];
+            bank_before[p][b][l][c][1] = (same_before[p][b][l][c][0] & earlier_pool[p][b][l][0]) | earlier_pool[p][b][l][1];
+            bank_before[p][b][l][c][2] = same_before[p][b][l][c][0] & earlier_pool[p][b][l][1];
+            bank_eligible[p][b][l][c] = bank_request[p][b][l][c] & ~same_before[p][b][l][c][1] & room[p][b][0] & (~bank_before[p][b][l][c][0] | room[p][b][1]) & (~bank_before[p][b][l][c][1] | room[p][b][2]) & (~bank_before[p][b][l][c][2] | room[p][b][3]);
+          end
+        end
+      end
+    end
+
+    // first and second eligible candidate of each pool
+    for (int p = 0; p < PARTS; p++) begin
+      for (int l = 0; l < POOLS; l++) begin
+        eligible[p][l] = bank_eligible[p][0][l] | bank_eligible[p][1][l];
+        for (int c = 0; c < CANDIDATES; c++) begin
+          count_before[p][l][c] = two_of_eight(eligible[p][l] & candidate_ahead[c]);
+          winner[p][2 * l][c] = eligible[p][l][c] & ~count_before[p][l][c][0];
+          winner[p][2 * l + 1][c] = eligible[p][l][c] & count_before[p][l][c][0] & ~count_before[p][l][c][1];
+        end
+      end
+      for (int k = 0; k < SLOTS; k++) begin
+        bank_winner[p][0][k] = |(winner[p][k] & ~candidate_bank[k / 2]);
+        bank_winner[p][1][k] = |(winner[p][k] & candidate_bank[k / 2]);
+      end
+      for (int b = 0; b < 2; b++) begin
+        taken[p][b] = therm_count(bank_winner[p][b]);
+      end
+    end
+
+    for (int l = 0; l < POOLS; l++) begin
+      for (int c = 0; c < CANDIDATES; c++) begin
+        grant[stream_of(l, c)] = 1'b0;
+        for (int p = 0; p < PARTS; p++) begin
+          grant[stream_of(l, c)] = grant[stream_of(l, c)] | winner[p][2 * l][c] | winner[p][2 * l + 1][c];
+        end
+      end
     end
   end
 
   // Bank credits
 
+  // The count taken at a grant is held in its own register for a cycle and
+  // subtracted from the base at the start of the next, so the allocator's
+  // count stays off the counter's adder. The credit seen by the allocator is
+  // still exact from the edge of the grant on.
   for (genvar p = 0; p < PARTS; p++) begin : g_credit
     for (genvar b = 0; b < 2; b++) begin : g_bank
-      logic [CREDIT_W:0] next_credit;
-      logic [2:0]        granted_count;
-      logic [2:0]        returned;
+      logic [CREDIT_W-1:0] credit_base;
+      logic [2:0]          last_taken;
+      logic [2:0]          granted_count;
+      logic [2:0]          returned;
+      logic [CREDIT_W:0]   next_base;
+      logic [CREDIT_W:0]   next_credit;
 
+      assign credit[p][b] = credit_base - CREDIT_W'(last_taken);
       assign granted_count = therm_to_binary(taken[p][b]);
       assign returned = credit_return[6 * p + 3 * b +: 3];
-      assign next_credit = (CREDIT_W + 1)'(credit[p][b]) - (CREDIT_W + 1)'(granted_count) + (CREDIT_W + 1)'(returned);
+      assign next_base = (CREDIT_W + 1)'(credit[p][b]) + (CREDIT_W + 1)'(returned);
+      assign next_credit = next_base - (CREDIT_W + 1)'(granted_count);
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          credit[p][b] <= CREDIT_W'(QUEUE_DEPTH);
+          credit_base <= CREDIT_W'(QUEUE_DEPTH);
+          last_taken <= '0;
         end else begin
           assert (CREDIT_W'(granted_count) <= credit[p][b])
             else $error("mps_xbar: bank %0d.%0d credit underflow", p, b);
           assert (next_credit <= (CREDIT_W + 1)'(QUEUE_DEPTH))
             else $error("mps_xbar: bank %0d.%0d credit above queue depth", p, b);
-          credit[p][b] <= next_credit[CREDIT_W-1:0];
+          credit_base <= next_base[CREDIT_W-1:0];
+          last_taken <= granted_count;
         end
       end
     end
@@ -253,28 +317,25 @@ module mps_xbar #(
 
   // Grant register
 
-  // The slot multiplexers work one cycle after the grant, because
-  // allocation and a 16-way multiplexer across the spine do not fit in one
-  // cycle together. They read the granted entry where it still is, since
-  // its stream gets the credit for it back only after that.
-  logic [STREAMS-1:0]            granted;
-  logic [STREAMS-1:0][1:0]       granted_slot;
-  logic [1:0]                    granted_entry [STREAMS];
-  logic [STREAMS-1:0][REQ_W-1:0] granted_data;
+  // The slot registers load one cycle after the grant and read the granted
+  // entry where it still is. Its credit goes back to the partition at the
+  // grant, so the entry cannot be written again before that read.
+  logic [PARTS-1:0][SLOTS-1:0][CANDIDATES-1:0] slot_select;
+  logic [1:0]                                  granted_entry [STREAMS];
+  logic [STREAMS-1:0][REQ_W-1:0]               granted_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      granted <= '0;
+      slot_select <= '0;
       req_credit <= '0;
     end else begin
-      granted <= grant;
+      slot_select <= winner;
       req_credit <= grant;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < STREAMS; s++) begin
-      granted_slot[s] <= slot_index[s];
       granted_entry[s] <= read_pointer[s];
     end
   end
@@ -285,21 +346,16 @@ module mps_xbar #(
     end
   end
 
-  // Slot multiplexers
+  // Slot registers
 
-  logic [PARTS-1:0][SLOTS-1:0][STREAMS-1:0] slot_select;
-  logic [PARTS*SLOTS-1:0]                   next_slot_valid;
-  logic [PARTS*SLOTS-1:0][SLOT_W-1:0]       next_slot_data;
+  logic [PARTS*SLOTS-1:0][SLOT_W-1:0] next_slot_data;
 
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
       for (int k = 0; k < SLOTS; k++) begin
-        next_slot_valid[SLOTS * p + k] = 1'b0;
         next_slot_data[SLOTS * p + k] = '0;
-        for (int s = 0; s < STREAMS; s++) begin
-          slot_select[p][k][s] = granted[s] & (granted_data[s][5:4] == 2'(p)) & (granted_slot[s] == 2'(k));
-          next_slot_valid[SLOTS * p + k] = next_slot_valid[SLOTS * p + k] | slot_select[p][k][s];
-          next_slot_data[SLOTS * p + k] = next_slot_data[SLOTS * p + k] | ({SLOT_W{slot_select[p][k][s]}} & {granted_data[s][19:6], granted_data[s][3:0]});
+        for (int c = 0; c < CANDIDATES; c++) begin
+          next_slot_data[SLOTS * p + k] = next_slot_data[SLOTS * p + k] | ({SLOT_W{slot_select[p][k][c]}} & {granted_data[stream_of(k / 2, c)][19:6], granted_data[stream_of(k / 2, c)][3:0]});
         end
       end
     end
@@ -309,7 +365,11 @@ module mps_xbar #(
     if (!rst_n) begin
       slot_valid <= '0;
     end else begin
-      slot_valid <= next_slot_valid;
+      for (int p = 0; p < PARTS; p++) begin
+        for (int k = 0; k < SLOTS; k++) begin
+          slot_valid[SLOTS * p + k] <= |slot_select[p][k];
+        end
+      end
     end
   end
 
@@ -339,7 +399,7 @@ module mps_xbar #(
     if (!rst_n) begin
       idle <= 1'b0;
     end else begin
-      idle <= skid_empty & ~(|granted) & ~(|slot_valid) & credits_full;
+      idle <= skid_empty & ~(|slot_select) & ~(|slot_valid) & credits_full;
     end
   end
 
