@@ -82,3 +82,4 @@ endef
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+-include flow/route.mk

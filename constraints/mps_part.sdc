@@ -81,10 +81,13 @@ set_output_delay {*}$core -max 4.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # reset
-# rst_n comes from the spine's synchronizer, or from the pin in test mode,
-# and the partition synchronizes it again. Assertion is asynchronous, so only
-# a bound matters: the partition's 4.0 ns half of one clk cycle.
-set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_n]
+# test_mode holds the bypass off in operation, so rst_n only clears the local
+# synchronizer, whose release reaches the flops as a recovery path on clk.
+# Assertion is asynchronous and needs only a bound, the partition's 4.0 ns
+# half of one clk cycle. The bypass path of the test modes shares the tree and
+# is budgeted on their 40 ns scan clock, so it gets no bound here.
+set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_n] \
+  -to [get_pins {u_reset_sync/stage*/RESET_B}]
 # The local synchronizer retimes the release, so the pin has no hold
 # requirement against clk.
 set_false_path -hold -from [get_ports rst_n]

@@ -71,11 +71,17 @@ set_output_delay {*}$core -max 1.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # resets
-# Assertion is asynchronous and release is synchronized, so only a bound on
-# the delay matters. We give the spine 4.0 ns to every clear pin it drives and
-# to the partitions' rst_n pins, which leaves the partition its own 4.0 ns, so
-# a reset reaches every flop within one clk cycle.
-set_max_delay 4.0 -ignore_clock_latency -from [get_ports {rst_n axil_rst_n}]
+# test_mode holds both bypasses off in operation, so each reset pin only
+# clears its own synchronizer, and axil_rst_n also feeds the divider's copy on
+# clk. What lies behind them, the partitions' rst_n pins included, is timed
+# from the synchronizers on their clocks. Assertion is asynchronous and needs
+# only a bound, and 4.0 ns keeps it well inside one clk cycle. The bypass
+# paths of the test modes are budgeted on their 40 ns scan clock, so they get
+# no bound here.
+set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_n] \
+  -to [get_pins {u_clock_reset/u_core_sync/stage*/RESET_B}]
+set_max_delay 4.0 -ignore_clock_latency -from [get_ports axil_rst_n] \
+  -to [get_pins {u_clock_reset/u_axil_sync/stage*/RESET_B u_clock_reset/u_axil_pin_seen/stage[0]*/D}]
 # The release edge is retimed by the synchronizers, so the pins have no hold
 # requirement against any clock.
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}]

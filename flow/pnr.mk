@@ -4,6 +4,7 @@ PNR_PLATFORM ?= build/platform/ihp-sg13g2
 PART_PNR := build/part/pnr
 TOP_PNR := build/top/pnr
 PART_SDC ?= constraints/mps_part.sdc
+PART_VIEW_SDC ?= constraints/mps_part_func.sdc
 TOP_SDC ?= constraints/mps_top.sdc
 PNR_THREADS := 4
 OPENROAD := openroad -exit -no_init -threads $(PNR_THREADS)
@@ -73,16 +74,17 @@ part-dpl: part-stitch
 gpl-part: part-gpl
 place-part: part-dpl
 
-# Each timing view is written in a session of its own.
+# Each timing view is written in a session of its own, from the functional
+# mode's constraints, so that the top sees the ports as they are in operation.
 abstract-part: place-part
 	$(call pnr_stage,$(PART_PNR),mps_part.lef,flow/part/8_abstract_lef.tcl,$(PART_PNR)/7_dpl.odb,\
 	  IN=$(PART_PNR)/7_dpl.odb OUT=$(PART_PNR)/mps_part.lef)
-	$(call pnr_stage,$(PART_PNR),mps_part_slow.lib,flow/part/8_timing_model.tcl,$(PART_PNR)/7_dpl.odb $(PART_SDC),\
-	  IN=$(PART_PNR)/7_dpl.odb SDC=$(PART_SDC) CORNER=slow OUT=$(PART_PNR)/mps_part_slow.lib)
-	$(call pnr_stage,$(PART_PNR),mps_part_typ.lib,flow/part/8_timing_model.tcl,$(PART_PNR)/7_dpl.odb $(PART_SDC),\
-	  IN=$(PART_PNR)/7_dpl.odb SDC=$(PART_SDC) CORNER=typ OUT=$(PART_PNR)/mps_part_typ.lib)
-	$(call pnr_stage,$(PART_PNR),mps_part_fast.lib,flow/part/8_timing_model.tcl,$(PART_PNR)/7_dpl.odb $(PART_SDC),\
-	  IN=$(PART_PNR)/7_dpl.odb SDC=$(PART_SDC) CORNER=fast OUT=$(PART_PNR)/mps_part_fast.lib)
+	$(call pnr_stage,$(PART_PNR),mps_part_slow.lib,flow/part/8_timing_model.tcl,$(PART_PNR)/7_dpl.odb $(PART_VIEW_SDC) $(PART_SDC),\
+	  IN=$(PART_PNR)/7_dpl.odb SDC=$(PART_VIEW_SDC) CORNER=slow OUT=$(PART_PNR)/mps_part_slow.lib)
+	$(call pnr_stage,$(PART_PNR),mps_part_typ.lib,flow/part/8_timing_model.tcl,$(PART_PNR)/7_dpl.odb $(PART_VIEW_SDC) $(PART_SDC),\
+	  IN=$(PART_PNR)/7_dpl.odb SDC=$(PART_VIEW_SDC) CORNER=typ OUT=$(PART_PNR)/mps_part_typ.lib)
+	$(call pnr_stage,$(PART_PNR),mps_part_fast.lib,flow/part/8_timing_model.tcl,$(PART_PNR)/7_dpl.odb $(PART_VIEW_SDC) $(PART_SDC),\
+	  IN=$(PART_PNR)/7_dpl.odb SDC=$(PART_VIEW_SDC) CORNER=fast OUT=$(PART_PNR)/mps_part_fast.lib)
 
 # top level
 PART_VIEWS := $(PART_PNR)/mps_part.lef $(foreach corner,$(CORNERS),$(PART_PNR)/mps_part_$(corner).lib)

@@ -78,6 +78,9 @@ set macro_strap_offset 6.0
 
 # Placement
 set place_density 0.55
+# Repair at placement leaves some slack for legalization and the later
+# stages, whose parasitics read worse than the placement estimate.
+set setup_margin 0.2
 
 # Floorplan check
 set utilization_basis core

@@ -95,6 +95,9 @@ set part_supply_layer TopMetal1
 
 # Placement
 set place_density 0.5
+# Repair at placement leaves some slack for legalization and the later
+# stages, whose parasitics read worse than the placement estimate.
+set setup_margin 0.2
 
 # Floorplan check
 set utilization_basis rows
