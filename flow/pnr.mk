@@ -11,7 +11,7 @@ OPENROAD := openroad -exit -no_init -threads $(PNR_THREADS)
 CORNERS := slow typ fast
 
 .PHONY: gpl-part place-part abstract-part place-top check-floorplan \
-  check-floorplan-part check-floorplan-top check-floorplan-selftest image-part \
+  check-floorplan-part check-floorplan-top check-floorplan-selftest image-part image-top \
   part-floorplan part-pins part-scan part-pdn part-gpl part-stitch part-dpl \
   top-floorplan top-pins top-scan top-pdn top-gpl top-stitch top-dpl
 
@@ -150,3 +150,12 @@ image-part: place-part
 	  LEFS="$(addprefix $(PNR_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_2P_512x32_c2_bm_bist.lef)" \
 	  klayout -zz -r flow/common/image.py
 	@echo "image-part: $(PART_PNR)/mps_part_placed.png"
+
+# layout picture of the placed top
+image-top: place-top
+	PLATFORM_DIR=$(PNR_PLATFORM) LEVEL=top PART_VIEWS=$(PART_PNR) IN=$(TOP_PNR)/7_dpl.odb OUT=$(TOP_PNR)/7_dpl.def \
+	  $(OPENROAD) flow/common/write_def.tcl > $(TOP_PNR)/7_dpl.def.log
+	ORFS_PLATFORM=$(PNR_PLATFORM) DEF=$(TOP_PNR)/7_dpl.def PNG=$(TOP_PNR)/mps_top_placed.png WIDTH=900 HEIGHT=700 \
+	  LEFS="$(addprefix $(PNR_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_2P_512x32_c2_bm_bist.lef) $(PART_PNR)/mps_part.lef" \
+	  klayout -zz -r flow/common/image.py
+	@echo "image-top: $(TOP_PNR)/mps_top_placed.png"

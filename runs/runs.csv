@@ -1,0 +1,8 @@
+run,what,stage,wns_ns,tns_ns,hold,overflow,drc,area
+001,first synthesis,synthesis,n/a,n/a,n/a,n/a,n/a,"part 16,888 cells; top 30,851 cells"
+002,bench and mutants,RTL,n/a,n/a,n/a,n/a,n/a,n/a
+003,"first placement, part",detailed placement,-2.14,-1198,not run,n/a,n/a,"52.0% of the core"
+003,"first placement, top",detailed placement,-7.58,-785,not run,n/a,n/a,"46.1% of the spine rows"
+004,crossbar slot pools,synthesis,n/a,n/a,n/a,n/a,n/a,"top 27,032 cells"
+005,"placed timing, part",detailed placement,+0.20,0,not run,n/a,n/a,"53.1% of the core"
+005,"placed timing, top",detailed placement,+0.14,0,not run,n/a,n/a,"47.1% of the spine rows"
