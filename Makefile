@@ -83,3 +83,15 @@ endef
 ci:
 	bash scripts/ci.sh
 -include flow/route.mk
+
+# crossing flops between the AXI4-Lite slave and the register block
+.PHONY: check-crossing-resets check-crossing-resets-selftest
+check-crossing-resets: synth-top
+	python3 scripts/check_crossing_resets.py $(TOP_NETLIST)
+
+check-crossing-resets-selftest:
+	@if output=$$(python3 scripts/check_crossing_resets.py tests/cases/crossing_resets_async.v); then \
+	  echo "$$output"; echo "check_crossing_resets passed an asynchronously cleared crossing flop"; exit 1; \
+	fi; \
+	grep -F "cleared asynchronously by axil_reset_n" <<< "$$output"
+	@echo "check-crossing-resets-selftest: PASS"

@@ -132,9 +132,10 @@ Findings on the specification
        cleared asynchronously. Such flops are cleared synchronously after the
        receiving side has stopped taking requests, from a synchronized copy of
        the other domain's reset. Only the port handshake flops clear at once.
-     - Interface specification, section Resets. A netlist check that no
-       crossing flop has its asynchronous clear on either reset is planned
-       with the first layout.
+     - Interface specification, section Resets. ``make
+       check-crossing-resets`` traces every port between the two units in
+       the synthesized top back to its flops and fails on one whose
+       RESET_B is not tied high (in CI, with a self-test on a bad netlist).
    * - S2
      - The skew budget gave 0.35 ns of spread to "a level", but flat skew adds
        the spread of both levels. Top spread 0.35 ns and partition spread

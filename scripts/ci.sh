@@ -34,9 +34,11 @@ step part-function signoff run signoff/mps_part.toml --only lock,design,bench,mu
 # own checks seen to fail on a bad input
 step check-cells-selftest make check-cells-selftest
 step check-floorplan-selftest make check-floorplan-selftest
+step check-crossing-resets-selftest make check-crossing-resets-selftest
 
 # flow: synthesis of both levels, the partition through detailed placement
 step check-cells make check-cells
+step check-crossing-resets make check-crossing-resets
 step place-part make place-part
 step check-floorplan-part make check-floorplan-part
 
