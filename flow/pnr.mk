@@ -131,7 +131,7 @@ check-floorplan-top: place-top
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must reject a partition whose SRAM is turned by 90 degrees.
-check-floorplan-selftest:
+check-floorplan-selftest: platform
 	@set -o pipefail; \
 	if output=$$(PLATFORM_DIR=$(PNR_PLATFORM) LEVEL=part DEF=tests/cases/floorplan_turned_sram.def \
 	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1); then \
