@@ -76,9 +76,11 @@ Findings on the first plan
        AWREADY and ARREADY low until the core side is idle. While the core is
        in reset or clearing, an accepted access is answered with SLVERR.
        BVALID and RVALID are cleared only by ``axil_rst_n``.
-     - Bench run ``test=resets``: each reset alone and both together in each
-       cycle of a read and a write, at the minimum length, then an access in
-       the first cycle after the reset ends.
+     - Bench runs ``test=core_reset``, ``test=axil_reset`` and
+       ``test=both_resets``: each reset alone and both together in each cycle
+       of a read and a write, at the minimum length, then an access in the
+       first cycle after the reset ends, with releases in both divider
+       phases.
    * - R6
      - The 30 um channel between the south partitions was to carry about 140
        AXI4-Lite and scan nets over 1,130 um. It has about 83 usable tracks,
@@ -153,9 +155,9 @@ Findings on the specification
      - serious
      - ``scan_en`` and ``test_mode`` are never registered at either level.
        They are buffered nets, so every flop captures on one edge.
-     - The RTL of both levels takes them as plain inputs. A shift-capture-shift
-       simulation through the top and a partition is planned with scan
-       insertion.
+     - The RTL of both levels takes them as plain inputs, and the flow
+       buffers them without registers. A shift-capture-shift simulation
+       through the top and a partition is not written yet.
    * - S4
      - With range low 0, range high 4095 and bin shift 0 the bin of time 200
        is 200, but only 128 bins exist. Truncation would count it in bin 72,
