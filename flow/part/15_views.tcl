@@ -1,0 +1,77 @@
+# Partition views for the top from the routed database
+#
+# VIEW is lef, slow, typ or fast. Each corner runs in a session of its own,
+# since with several loaded the fast model takes the slow clock-to-output.
+source [file join [file dirname [info script]] .. common util.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+set view $::env(VIEW)
+set platform $::env(PLATFORM_DIR)
+
+if {$view eq "lef"} {
+  read_stage $::env(IN)
+
+  # Metal1 to Metal5 are blocked over the whole area, TopMetal1 only under
+  # the straps, so that the top can route between them.
+  set raw $::env(OUT).raw
+  write_abstract_lef -bloat_occupied_layers $raw
+
+  set straps {}
+  foreach net_name $supply_nets {
+    foreach swire [[[block] findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $strap_layer} {
+          lappend straps [list [microns [$box xMin]] [microns [$box yMin]] \
+                               [microns [$box xMax]] [microns [$box yMax]]]
+        }
+      }
+    }
+  }
+  if {[llength $straps] == 0} {
+    utl::error FLW 150 "no $strap_layer straps found"
+  }
+
+  set file [open $raw]
+  set text [read $file]
+  close $file
+  set obs_start [string first "  OBS" $text]
+  set obs_end [string first "  END" $text $obs_start]
+  if {$obs_start < 0 || $obs_end < 0} {
+    utl::error FLW 151 "no OBS section in $raw"
+  }
+  lassign $die_area x0 y0 x1 y1
+  set obs "  OBS\n"
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    append obs "    LAYER $layer ;\n      RECT $x0 $y0 $x1 $y1 ;\n"
+  }
+  append obs "    LAYER $strap_layer ;\n"
+  foreach strap $straps {
+    append obs [format "      RECT %.3f %.3f %.3f %.3f ;\n" {*}$strap]
+  }
+  set text "[string range $text 0 [expr {$obs_start - 1}]]$obs[string range $text $obs_end end]"
+  set file [open $::env(OUT) w]
+  puts -nonewline $file $text
+  close $file
+  file delete $raw
+  utl::info FLW 152 "[llength $straps] $strap_layer obstructions in $::env(OUT)"
+} else {
+  read_views $view
+  read_db $::env(IN)
+
+  # The functional mode's SDC holds scan_en and test_mode low. The flow SDC
+  # that it sources leaves out set_driving_cell under ::timing_views, since
+  # write_timing_model would count the clock port's driver into every arc.
+  set ::clock_tree_built 1
+  set ::timing_views 1
+  read_flow_sdc $::env(SDC)
+
+  # Extracted parasitics of the routed wires
+  set spef [file rootname $::env(OUT)].spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+
+  write_timing_model -library_name ${design}_$view -cell_name $design $::env(OUT)
+}
