@@ -202,6 +202,8 @@ module mps_tb;
   longint core_assert_cycle = 0;
   longint last_beat_cycle = 0;
   longint last_marker_cycle = 0;
+  longint transfer_cycle [LANES];
+  longint answer_cycle = 0;
   int frames_checked = 0;
   int unsigned got [MACRO_PIXELS][BINS];
   int release_phase_count [3][2];
@@ -378,6 +380,7 @@ module mps_tb;
       pixel = int'(lane_pixel[9 * lane +: 9]);
       time_value = int'(lane_time[12 * lane +: 12]);
       accepted_total++;
+      transfer_cycle[lane] = cycle;
       if (divert_on[lane] && pixel == divert_pixel[lane]) begin
         record_diverted(lane, time_value);
       end else begin
@@ -439,6 +442,7 @@ module mps_tb;
     ar_fire = s_axil_arvalid && s_axil_arready;
     b_fire = s_axil_bvalid && s_axil_bready && axi_busy && axi_write && aw_done && w_done;
     r_fire = s_axil_rvalid && s_axil_rready && axi_busy && !axi_write && ar_done;
+    if (b_fire || r_fire) answer_cycle = cycle;
     sampled_bresp = s_axil_bresp;
     sampled_rresp = s_axil_rresp;
     sampled_rdata = s_axil_rdata;
@@ -1460,6 +1464,7 @@ module mps_tb;
     end_frame();
 
     contention_frames();
+    credit_backlogs();
   endtask
 
   // ------------------------------------------------------------------
@@ -1610,6 +1615,8 @@ module mps_tb;
     logic [7:0] second;
     int low;
     int lane;
+    int write_cycles;
+    longint start;
 
     // Every lane at full rate on the odd macro-pixels of partition 1. Narrow
     // range gates drop most requests and return their credits at once, so
@@ -1666,8 +1673,10 @@ module mps_tb;
     // two words of it. Lane 0 or 4, empty until then, sends four events with
     // destination 1 there, which fill that stream's spine buffer, and then an
     // event with destination 0 alone to an idle bank. Nothing contends with
-    // that event, so it is counted within 16 cycles, before a GROUP write
-    // that would drop it. The GROUP goes back once the event is surely in.
+    // that event, so it is counted within 16 cycles. A GROUP write that
+    // would drop it is started so that its answer comes 17 cycles after the
+    // transfer, from the shortest write measured here. The GROUP goes back
+    // once the event is surely in.
     for (int l = 0; l < LANES; l++) begin
       for (int pixel = 0; pixel < 32; pixel++) begin
         first = destination(1, 2 * random_below(8));
@@ -1685,6 +1694,13 @@ module mps_tb;
       pixel_base[l] = 0;
       pixel_span[l] = 32;
     end
+    write_cycles = 1000;
+    for (int k = 0; k < 6; k++) begin
+      start = cycle;
+      reg_write(group_address(49), GROUP_RESET);
+      if (answer_cycle - start < write_cycles) write_cycles = int'(answer_cycle - start);
+      step(random_below(3));
+    end
     for (int round = 0; round < 40; round++) begin
       lane = round % 2 == 0 ? 4 : 0;
       step(40 + random_below(16));
@@ -1697,12 +1713,107 @@ module mps_tb;
       script_pixel[lane].push_back(128);
       script_time[lane].push_back(32 * round);
       wait_scripted(lane);
-      step(16);
+      while (cycle < transfer_cycle[lane] + 17 - write_cycles) step(1);
       reg_write(group_address(49), group_word(4095, 4095, 5));
+      if (answer_cycle - transfer_cycle[lane] < 17) fail("the GROUP write was answered within 16 cycles of the event");
       step(40);
       reg_write(group_address(49), GROUP_RESET);
     end
     stop_traffic();
+    end_frame();
+  endtask
+
+  // ------------------------------------------------------------------
+  // bank credits at their limit
+
+  // Each stream, given as 2 * lane + destination, goes to a random word of
+  // one bank. With drop set, the range gates drop a random share of the
+  // requests, whose credits then come back early.
+  task automatic load_backlog_map(int partition, int bank, int streams[$], bit drop);
+    logic [7:0] chosen [2];
+    for (int k = 0; k < 8; k++) begin
+      reg_write(group_address(16 * partition + 2 * k + bank), group_word(0, drop ? 1024 + random_below(3072) : 4095, 5));
+    end
+    for (int l = 0; l < LANES; l++) begin
+      for (int d = 0; d < 2; d++) begin
+        chosen[d] = 8'h00;
+        foreach (streams[i]) begin
+          if (streams[i] == 2 * l + d) chosen[d] = destination(1 + random_below(3), 16 * partition + 2 * random_below(8) + bank);
+        end
+      end
+      reg_write(map_address(l, 300), map_word(chosen[0], chosen[1], chosen[0], chosen[1]));
+    end
+  endtask
+
+  // Full rate keeps the bank's spine credit between 0 and 3, with every
+  // order of the heads ahead of each stream.
+  task automatic credit_backlog(int partition, int bank, int streams[$], int cycles);
+    load_backlog_map(partition, bank, streams, 1);
+    for (int l = 0; l < LANES; l++) begin
+      lane_rate[l] = 0;
+      pixel_base[l] = 300;
+      pixel_span[l] = 1;
+    end
+    foreach (streams[i]) begin
+      lane_rate[streams[i] / 2] = 100;
+    end
+    step(cycles);
+    stop_traffic();
+  endtask
+
+  // A grant beyond the credit is harmless when a credit comes back in the
+  // same cycle, so we also let the credit fall from 16 in short bursts,
+  // before the first one returns. In every other burst the lanes start with
+  // random offsets, so that the count of grants in a cycle varies.
+  task automatic credit_bursts(int partition, int bank, int streams[$], int bursts);
+    bit active [LANES];
+    load_backlog_map(partition, bank, streams, 0);
+    foreach (active[l]) active[l] = 0;
+    foreach (streams[i]) active[streams[i] / 2] = 1;
+    for (int burst = 0; burst < bursts; burst++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (!active[l]) continue;
+        repeat (10 + random_below(8)) begin
+          script_pixel[l].push_back(300);
+          script_time[l].push_back(random_below(4096));
+        end
+        if (burst % 2 == 1) step(random_below(3));
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (active[l]) wait_scripted(l);
+      end
+      step(40 + random_below(16));
+    end
+  endtask
+
+  task automatic credit_backlogs();
+    int streams[$];
+    time_low = 0;
+    time_high = 4095;
+
+    // two heads in the first pool and one in the second, on bank 1 of
+    // partition 1 and of partition 2, then two in each
+    credit_bursts(1, 1, '{8, 12, 10}, 16);
+    credit_bursts(2, 1, '{0, 4, 2}, 16);
+    credit_bursts(1, 1, '{8, 12, 10, 14}, 8);
+    credit_backlog(1, 1, '{8, 12}, 200);
+    credit_backlog(2, 1, '{0, 4}, 200);
+
+    // two heads in the first pool and one or two in the second, on bank 0 of partition 2
+    credit_backlog(2, 0, '{0, 4, 11}, 300);
+    credit_backlog(2, 0, '{0, 2, 11}, 300);
+    credit_bursts(2, 0, '{0, 4, 11}, 12);
+
+    // random sets of two to five streams on random banks
+    for (int round = 0; round < 12; round++) begin
+      streams.delete();
+      for (int s = 0; s < 16; s++) begin
+        if (random_below(16) < 2 + random_below(4)) streams.push_back(s);
+      end
+      if (streams.size() < 2) streams = '{random_below(8), 8 + random_below(8)};
+      if (round % 2 == 0) credit_backlog(random_below(4), random_below(2), streams, 150);
+      else credit_bursts(random_below(4), random_below(2), streams, 6);
+    end
     end_frame();
   endtask
 
