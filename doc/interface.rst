@@ -265,7 +265,8 @@ same word in the same cycle            priority, and the lane holds its next
 Map write against a lookup of another  Both proceed.
 word
 GROUP write during traffic             The new value applies to events binned
-                                       after the write completes. Which events
+                                       after the write completes, which is
+                                       when its B answer is given. Which events
                                        in flight at that time see the old value
                                        is not specified. Write GROUP while no
                                        events flow, for example during a drain.
@@ -305,7 +306,9 @@ Reset                  Effect
                        core is in reset or clearing, AWREADY and ARREADY are
                        low. An access that was already accepted is answered
                        with SLVERR (read data 0), and a write whose address
-                       was taken still takes its data beat first.
+                       was taken still takes its data beat first. A map or
+                       GROUP write that reached the partition before the
+                       reset edge may or may not be carried out.
 ``axil_rst_n`` alone   Ends the AXI4-Lite transfers in flight: AWREADY,
                        WREADY, ARREADY, BVALID and RVALID fall at once. No
                        configuration, count or drain changes. A core-side
