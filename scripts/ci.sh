@@ -27,9 +27,9 @@ step() {
   grep -E "^(PASS|FAIL|OPEN|SIGNOFF|figures)" "$out/$name.log" | sed 's/^/   /' || true
 }
 
-# sign-off tool: lock, design, bench and mutants at both levels
-step top-function signoff run signoff/mps_top.toml --only lock,design,bench,mutants --out "$out/signoff-top" -j "$jobs"
-step part-function signoff run signoff/mps_part.toml --only lock,design,bench,mutants --out "$out/signoff-part" -j "$jobs"
+# sign-off tool: lock, design, bench, coverage and mutants at both levels
+step top-function signoff run signoff/mps_top.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-top" -j "$jobs"
+step part-function signoff run signoff/mps_part.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-part" -j "$jobs"
 
 # own checks seen to fail on a bad input
 step check-cells-selftest make check-cells-selftest
