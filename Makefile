@@ -95,3 +95,4 @@ check-crossing-resets-selftest:
 	fi; \
 	grep -F "cleared asynchronously by axil_reset_n" <<< "$$output"
 	@echo "check-crossing-resets-selftest: PASS"
+-include flow/scan.mk
