@@ -156,8 +156,11 @@ Findings on the specification
      - ``scan_en`` and ``test_mode`` are never registered at either level.
        They are buffered nets, so every flop captures on one edge.
      - The RTL of both levels takes them as plain inputs, and the flow
-       buffers them without registers. A shift-capture-shift simulation
-       through the top and a partition is not written yet.
+       buffers them without registers. ``make scan-sim`` runs a
+       shift-capture-shift simulation of the placed top with its four
+       partitions and compares a one-clock ``scan_en`` pulse at the port with
+       forcing every flop's own enable (run 008). Its self-test, with one
+       partition flop behind a registered ``scan_en``, fails.
    * - S4
      - With range low 0, range high 4095 and bin shift 0 the bin of time 200
        is 200, but only 128 bins exist. Truncation would count it in bin 72,

@@ -8,3 +8,4 @@ run,what,stage,wns_ns,tns_ns,hold,overflow,drc,area
 005,"placed timing, top",detailed placement,+0.14,0,not run,n/a,n/a,"47.1% of the spine rows"
 006,"partition routed, first sign-off",GDS,-0.472,-1.751,-0.010,0,0,"54.6% of the core, 329,450 um2 of cells"
 007,mutants after the crossbar rewrite,RTL,n/a,n/a,n/a,n/a,n/a,"top 23 of 30, partition 27 of 30"
+008,scan shift-capture-shift simulation,placed netlists,n/a,n/a,n/a,n/a,n/a,"8 chains of 1,514 to 1,515 flops, all pass"
