@@ -8,7 +8,7 @@ ROUTE_PLATFORM ?= build/platform/ihp-sg13g2
 ROUTE_SDC ?= constraints/mps_part.sdc
 ROUTE_VIEW_SDC ?= constraints/mps_part_func.sdc
 
-.PHONY: part-cts part-grt part-drt part-fill part-gds route-part views-part image-route-part
+.PHONY: part-cts part-grt part-drt part-eco part-fill part-gds route-part views-part image-route-part
 
 # As in the placement stages, a stage runs again only when the digest of its
 # script, the settings, the common procedures and its inputs changes.
@@ -49,9 +49,15 @@ part-drt: part-grt
 	$(call route_stage,$(PART_ROUTE),12_drt.odb,flow/part/12_drt.tcl,$(PART_ROUTE)/11_grt.odb,\
 	  IN=$(PART_ROUTE)/11_grt.odb REPORT=$(PART_ROUTE)/12_drt.rpt OUT=$(PART_ROUTE)/12_drt.odb,8)
 
-part-fill: part-drt
-	$(call route_stage,$(PART_ROUTE),13_fill.odb,flow/part/13_fill.tcl,$(PART_ROUTE)/12_drt.odb,\
-	  IN=$(PART_ROUTE)/12_drt.odb OUT=$(PART_ROUTE)/13_fill.odb,4)
+# The repair on extracted parasitics routes its own changes, so it takes the
+# detailed router's threads.
+part-eco: part-drt
+	$(call route_stage,$(PART_ROUTE),13_eco.odb,flow/part/13_eco.tcl,$(PART_ROUTE)/12_drt.odb $(ROUTE_SDC),\
+	  IN=$(PART_ROUTE)/12_drt.odb SDC=$(ROUTE_SDC) REPORT=$(PART_ROUTE)/13_eco.rpt OUT=$(PART_ROUTE)/13_eco.odb,8)
+
+part-fill: part-eco
+	$(call route_stage,$(PART_ROUTE),13_fill.odb,flow/part/13_fill.tcl,$(PART_ROUTE)/13_eco.odb,\
+	  IN=$(PART_ROUTE)/13_eco.odb OUT=$(PART_ROUTE)/13_fill.odb,4)
 
 # The GDS stage also writes the final database and the netlist beside it.
 part-gds: part-fill

@@ -67,11 +67,25 @@ if {$view eq "lef"} {
   read_flow_sdc $::env(SDC)
 
   # Extracted parasitics of the routed wires
+  #
+  # As in the repair stage, the capacitance is scaled for the corner as
+  # sign-off does it, and the divider changes because flat net names hold
+  # slashes.
   set spef [file rootname $::env(OUT)].spef
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  write_spef $spef
+  write_spef $spef.raw
+  set file [open $spef.raw]
+  set text [read $file]
+  close $file
+  set unit "*C_UNIT [dict get {slow 1.12 typ 1 fast 0.88} $view] PF"
+  set file [open $spef w]
+  puts -nonewline $file [string map [list "*C_UNIT 1 PF" $unit "*DIVIDER /" "*DIVIDER |"] $text]
+  close $file
+  file delete $spef.raw
+  sta::set_path_divider |
   read_spef $spef
+  sta::set_path_divider /
 
   write_timing_model -library_name ${design}_$view -cell_name $design $::env(OUT)
 }
