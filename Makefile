@@ -96,3 +96,4 @@ check-crossing-resets-selftest:
 	grep -F "cleared asynchronously by axil_reset_n" <<< "$$output"
 	@echo "check-crossing-resets-selftest: PASS"
 -include flow/scan.mk
+-include flow/reset.mk

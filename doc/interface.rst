@@ -320,6 +320,10 @@ Both                   Both effects. ``axil_clk`` stops 2 ``clk`` cycles after
                        after the first of them is released.
 =====================  ============================================================
 
+``axil_phase`` comes from the divider, which has no asynchronous reset and is
+held through its synchronizers, so it is defined from the third ``clk`` edge
+after both resets are asserted, and unknown before that.
+
 Minimum reset lengths: ``rst_n`` low for at least 4 ``clk`` cycles and
 ``axil_rst_n`` low for at least 4 ``axil_clk`` cycles (8 ``clk`` cycles).
 These cover the two-stage synchronizers and the copies of each reset that the
