@@ -10,3 +10,4 @@ run,what,stage,wns_ns,tns_ns,hold,overflow,drc,area
 007,mutants after the crossbar rewrite,RTL,n/a,n/a,n/a,n/a,n/a,"top 23 of 30, partition 27 of 30"
 008,scan shift-capture-shift simulation,placed netlists,n/a,n/a,n/a,n/a,n/a,"8 chains of 1,514 to 1,515 flops, all pass"
 009,"partition repaired after routing, signed off",GDS,+0.297,0,+0.031,0,0,"54.6% of the core, 328,758 um2 of cells"
+010,four-state reset simulation,placed netlists,n/a,n/a,n/a,n/a,n/a,"16 control outputs defined, pass"
