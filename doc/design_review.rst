@@ -1,9 +1,9 @@
 Design review
 =============
 
-The architecture was reviewed before any RTL was written, by working concrete
-cases through it and recomputing its budgets. Each finding below was shown by a
-failing case. The table gives the fix that the design carries and the test or
+Concrete cases were worked through the architecture, and its budgets were
+recomputed, before any RTL was written (R1 to R8) and again on the
+specification (S1 to S4). Each finding below was shown by a failing case. The table gives the fix that the design carries and the test or
 run that covers it. A finding stays in this table after it is fixed, so that
 its test is kept.
 
