@@ -9,7 +9,7 @@ export PDK_ROOT ?= /opt/pdk
 PLATFORM_COPY := build/platform/ihp-sg13g2
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 
-.PHONY: platform synth-part synth-top check-cells check-cells-selftest
+.PHONY: platform synth-part synth-top check-cells check-cells-final check-cells-selftest
 
 # restricted platform
 platform:
@@ -59,6 +59,14 @@ check-cells: synth-part synth-top
 	python3 scripts/check_cells.py $(TOP_NETLIST) --top mps_top --allow mps_part \
 	  --report build/top/synth/cell_usage.txt
 
+# The final netlists hold the scan flops, the tree, the repair buffers and
+# the diodes as well.
+check-cells-final: route-part route-top
+	python3 scripts/check_cells.py build/part/final/mps_part.v --top mps_part \
+	  --report build/part/final/cell_usage.txt
+	python3 scripts/check_cells.py build/top/final/mps_top.v --top mps_top --allow mps_part \
+	  --report build/top/final/cell_usage.txt
+
 # The check must pass a clean netlist and reject a removed cell and a gate
 # that synthesis left unmapped.
 check-cells-selftest:
@@ -79,9 +87,14 @@ endef
 -include flow/pnr.mk
 
 # CI: the test command named in the README
-.PHONY: ci
+.PHONY: ci signoff
 ci:
 	bash scripts/ci.sh
+
+# Both levels from the checkout to GDS, the sign-off command and every own
+# check. It takes hours, so CI leaves it out.
+signoff:
+	bash scripts/signoff.sh
 -include flow/route.mk
 
 # crossing flops between the AXI4-Lite slave and the register block
@@ -97,3 +110,5 @@ check-crossing-resets-selftest:
 	@echo "check-crossing-resets-selftest: PASS"
 -include flow/scan.mk
 -include flow/reset.mk
+-include flow/top_route.mk
+-include flow/checks.mk

@@ -311,55 +311,68 @@ The partitions form a 2x2 array around a horizontal spine that runs the full
 width. ``u_part0`` (north-west) and ``u_part2`` (north-east) are placed in R0
 above the spine, ``u_part1`` (south-west) and ``u_part3`` (south-east) in MX
 below it, so every partition's pin edge faces the spine. The die follows from
-the partition outline (next section), the spine and the channel:
+the partition outline (next section), the channel and the 1.3:1 outline:
 
-* Width: 20 + 1,605 + 30 + 1,605 + 20 = 3,280 um.
-* Height: 22.5 + 1,090 + 300 + 1,090 + 22.5 = 2,525 um.
-* Ratio 3,280 / 2,525 = 1.30, area 8.3 mm2, a first estimate.
+* Width: 19.68 + 1,605.12 + 30.24 + 1,605.12 + 19.68 = 3,279.84 um.
+* Height: 3,279.84 / 1.3 = 2,523 um, rounded up to whole rows of the core:
+  22.68 + 1,031.94 + 415.8 + 1,031.94 + 22.68 = 2,525.04 um.
+* Ratio 1.299, area 8.28 mm2.
 
 The edge margins hold the pin rows and the top-level supply ring. The spine
-height comes from its tracks. About 670 long nets cross its middle: the 16
-request buses (16 x 21 = 336), lanes 4 to 7 (4 x 22 = 88), the drain data of
-the two west partitions (2 x 65 = 130), and about 115 configuration, grant and
-credit nets. They run on the horizontal layers Metal3 and Metal5, both at a
-0.42 um pitch in the kit's technology LEF. We count Metal3 as 45% usable,
-since the spine's own cells need most of it for local wiring, and Metal5 as
-90% usable after the via stacks of the supply.
+takes the height that the two partition rows leave, 110 rows or 415.8 um.
+About 670 long nets cross its middle: the 16 request buses (16 x 21 = 336),
+lanes 4 to 7 (4 x 22 = 88), the drain data of the two west partitions
+(2 x 65 = 130), and about 115 configuration, grant and credit nets. They run
+on the horizontal layers Metal3 and Metal5, both at a 0.42 um pitch in the
+kit's technology LEF. We count Metal3 as 45% usable, since the spine's own
+cells need most of it for local wiring, and Metal5 as 90% usable after the
+via stacks of the supply.
 
 ====================  ==================  ==================
-Spine height          300 um (chosen)     225 um
+Spine height          415.8 um (built)    300 um (first plan)
 ====================  ==================  ==================
-Tracks a layer        300 / 0.42 = 714    225 / 0.42 = 535
-Usable on Metal3      321                 241
-Usable on Metal5      643                 482
-Usable in all         964                 723
-Long nets             670 (70%)           670 (93%)
+Tracks a layer        415.8 / 0.42 = 990  300 / 0.42 = 714
+Usable on Metal3      445                 321
+Usable on Metal5      891                 643
+Usable in all         1,336               964
+Long nets             670 (50%)           670 (70%)
 ====================  ==================  ==================
 
-At 300 um the long nets take about 70% of the usable tracks, and the spine's
-cell density is about 33% (15,000 cells at about 21.5 um2 each, 0.32 mm2 in
-3,280 x 300 um). A 225 um spine would be 93% full with 44% cell density and
-would overflow once the partitions are hardened.
+The first plan had a 300 um spine with a taller partition. Once the
+partition shrank to its frozen outline, the 1.3:1 die left 415.8 um, so the
+long nets take about half of the usable tracks. The spine's 27,032 cells
+(359,864 um2 after synthesis, run 004) fill 27% of its
+3,240.48 x 415.8 um.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-A partition is about 1,605 x 1,090 um (1.75 mm2) at first estimate, with its
-pin edge on the south side in its own frame:
+A partition is 1,605.12 x 1,031.94 um (1.66 mm2), with its pin edge on the
+south side in its own frame. The outline was set at RTL freeze from 52%
+utilization of the frozen netlist, standard cells and SRAMs over the core:
 
-* Width: 17 + 685.49 + 200 + 685.49 + 17 = 1,605 um. Two SRAMs a row, a
-  200 um central channel and a 17 um margin on each side.
-* Height: 17 + 219.77 + 230 + 219.77 + 403.5 = 1,090 um. North margin, bank
-  row, queue band, map row, and the lower band with the pin edge.
+* Width: 7.68 + 685.49 + 218.78 + 685.49 + 7.68 = 1,605.12 um. Two SRAMs a
+  row, the central channel and a margin of two sites on each side. The SRAM
+  rows fix it.
+* Synthesized partition (run 011): 16,892 cells, 841,542 um2, of which the
+  four SRAMs take 4 x 150,650 = 602,600 um2 and the standard cells 238,942
+  um2.
+* Core height: 841,542 / (0.52 x 1,589.76) = 1,018.0 um, or 269 rows of
+  3.78 um (1,016.82 um, 52.1%). With a margin of two rows at each edge the
+  die is 1,031.94 um high.
+* From north to south: margin, bank row (219.77 um), queue band (about
+  180 um), map row (219.77 um), and the lower band with the pin edge (about
+  397 um).
 
-The four SRAMs take 4 x 685.49 x 219.77 = 0.60 mm2, 34% of the outline. At
-52% utilization the outline holds 0.52 x 1.75 = 0.91 mm2, which leaves
-0.31 mm2 for cells, about 23.6 um2 for each of 13,000 cells. We expect about
-21.5 um2 a cell from one scan flop (about 64 um2) to four logic gates (about
-11 um2 on average), and the hold buffers and timing repair take up the rest.
-The outline is set from 52% utilization at RTL freeze. The width stays fixed
-by the SRAM rows, and the height becomes (0.60 mm2 + cell area) / (0.52 x
-1,605 um), the lower band taking the change.
+The queue band holds the bank queues and read-modify-write logic, about a
+quarter of the cells, and the lower band the rest. The first plan gave the
+queue band 230 um, but at the frozen height that left the lower band 347 um,
+and global routing overflowed there around the group configuration's read
+ports (run 011). The queue band was narrowed to 180 um.
+
+Scan replacement, the clock tree and repair add to the cells after
+synthesis, so the placed and routed partition reads higher than 52% (run 011
+gives the figures).
 
 Channel and south pins
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -387,7 +400,7 @@ SRAM placement
 ~~~~~~~~~~~~~~
 
 In the partition's own frame the two bank SRAMs form a row along the north
-edge and the two map SRAMs a second row 230 um below it. Bank 0 and the map of
+edge and the two map SRAMs a second row about 180 um below it. Bank 0 and the map of
 lane 0 are on the west, bank 1 and the map of lane 1 on the east. Every SRAM
 faces its pins south toward its logic. The signal pins lie along the lower
 long edge, the data bits over the whole width and the clocks, addresses and
@@ -440,6 +453,15 @@ counts each level against the estimates of 13,000 cells a partition and
 to come nearest them. It must not go below 12 without a workload run that shows
 the rate holds, because 5 to 7 bank credits are always in flight on the 6 to
 8 cycle loop. At 16 entries 9 to 11 remain for bursts, and at 8 almost none.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``e79bc8b``, the last one that changed ``rtl/``.
+The partition outline (1,605.12 x 1,031.94 um) and the die (3,279.84 x
+2,525.04 um) above follow from its synthesized netlist (run 011), and both
+floorplans were built again to them. A later RTL change needs a reason from
+a report, a review or a failing test, and its run record gives that reason.
 
 Verification
 ------------

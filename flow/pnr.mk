@@ -4,13 +4,12 @@ PNR_PLATFORM ?= build/platform/ihp-sg13g2
 PART_PNR := build/part/pnr
 TOP_PNR := build/top/pnr
 PART_SDC ?= constraints/mps_part.sdc
-PART_VIEW_SDC ?= constraints/mps_part_func.sdc
 TOP_SDC ?= constraints/mps_top.sdc
 PNR_THREADS := 4
 OPENROAD := openroad -exit -no_init -threads $(PNR_THREADS)
 CORNERS := slow typ fast
 
-.PHONY: gpl-part place-part abstract-part place-top check-floorplan \
+.PHONY: gpl-part place-part place-top check-floorplan \
   check-floorplan-part check-floorplan-top check-floorplan-selftest image-part image-top \
   part-floorplan part-pins part-scan part-pdn part-gpl part-stitch part-dpl \
   top-floorplan top-pins top-scan top-pdn top-gpl top-stitch top-dpl
@@ -74,48 +73,38 @@ part-dpl: part-stitch
 gpl-part: part-gpl
 place-part: part-dpl
 
-# Each timing view is written in a session of its own, from the functional
-# mode's constraints, so that the top sees the ports as they are in operation.
-abstract-part: place-part
-	$(call pnr_stage,$(PART_PNR),mps_part.lef,flow/part/8_abstract_lef.tcl,$(PART_PNR)/7_dpl.odb,\
-	  IN=$(PART_PNR)/7_dpl.odb OUT=$(PART_PNR)/mps_part.lef)
-	$(call pnr_stage,$(PART_PNR),mps_part_slow.lib,flow/part/8_timing_model.tcl,$(PART_PNR)/7_dpl.odb $(PART_VIEW_SDC) $(PART_SDC),\
-	  IN=$(PART_PNR)/7_dpl.odb SDC=$(PART_VIEW_SDC) CORNER=slow OUT=$(PART_PNR)/mps_part_slow.lib)
-	$(call pnr_stage,$(PART_PNR),mps_part_typ.lib,flow/part/8_timing_model.tcl,$(PART_PNR)/7_dpl.odb $(PART_VIEW_SDC) $(PART_SDC),\
-	  IN=$(PART_PNR)/7_dpl.odb SDC=$(PART_VIEW_SDC) CORNER=typ OUT=$(PART_PNR)/mps_part_typ.lib)
-	$(call pnr_stage,$(PART_PNR),mps_part_fast.lib,flow/part/8_timing_model.tcl,$(PART_PNR)/7_dpl.odb $(PART_VIEW_SDC) $(PART_SDC),\
-	  IN=$(PART_PNR)/7_dpl.odb SDC=$(PART_VIEW_SDC) CORNER=fast OUT=$(PART_PNR)/mps_part_fast.lib)
-
 # top level
-PART_VIEWS := $(PART_PNR)/mps_part.lef $(foreach corner,$(CORNERS),$(PART_PNR)/mps_part_$(corner).lib)
+# The top is placed against the routed partition's views.
+PART_VIEWS_DIR := build/part/views
+PART_VIEWS := $(PART_VIEWS_DIR)/mps_part.lef $(foreach corner,$(CORNERS),$(PART_VIEWS_DIR)/mps_part_$(corner).lib)
 
-top-floorplan: synth-top abstract-part
+top-floorplan: synth-top views-part
 	$(call pnr_stage,$(TOP_PNR),2_floorplan.odb,flow/top/2_floorplan.tcl,$(TOP_NETLIST) $(TOP_SDC) $(PART_VIEWS),\
-	  NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) PART_VIEWS=$(PART_PNR) OUT=$(TOP_PNR)/2_floorplan.odb)
+	  NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) PART_VIEWS=$(PART_VIEWS_DIR) OUT=$(TOP_PNR)/2_floorplan.odb)
 
 top-pins: top-floorplan
 	$(call pnr_stage,$(TOP_PNR),2_pins.odb,flow/top/2_pins.tcl,$(TOP_PNR)/2_floorplan.odb $(PART_VIEWS),\
-	  IN=$(TOP_PNR)/2_floorplan.odb PART_VIEWS=$(PART_PNR) OUT=$(TOP_PNR)/2_pins.odb)
+	  IN=$(TOP_PNR)/2_floorplan.odb PART_VIEWS=$(PART_VIEWS_DIR) OUT=$(TOP_PNR)/2_pins.odb)
 
 top-scan: top-pins
 	$(call pnr_stage,$(TOP_PNR),3_scan.odb,flow/top/3_scan.tcl,$(TOP_PNR)/2_pins.odb $(PART_VIEWS),\
-	  IN=$(TOP_PNR)/2_pins.odb PART_VIEWS=$(PART_PNR) OUT=$(TOP_PNR)/3_scan.odb)
+	  IN=$(TOP_PNR)/2_pins.odb PART_VIEWS=$(PART_VIEWS_DIR) OUT=$(TOP_PNR)/3_scan.odb)
 
 top-pdn: top-scan
 	$(call pnr_stage,$(TOP_PNR),4_pdn.odb,flow/top/4_pdn.tcl,$(TOP_PNR)/3_scan.odb $(PART_VIEWS),\
-	  IN=$(TOP_PNR)/3_scan.odb PART_VIEWS=$(PART_PNR) OUT=$(TOP_PNR)/4_pdn.odb)
+	  IN=$(TOP_PNR)/3_scan.odb PART_VIEWS=$(PART_VIEWS_DIR) OUT=$(TOP_PNR)/4_pdn.odb)
 
 top-gpl: top-pdn
 	$(call pnr_stage,$(TOP_PNR),5_gpl.odb,flow/top/5_gpl.tcl,$(TOP_PNR)/4_pdn.odb $(TOP_SDC) $(PART_VIEWS),\
-	  IN=$(TOP_PNR)/4_pdn.odb SDC=$(TOP_SDC) PART_VIEWS=$(PART_PNR) REPORT=$(TOP_PNR)/5_gpl.rpt OUT=$(TOP_PNR)/5_gpl.odb)
+	  IN=$(TOP_PNR)/4_pdn.odb SDC=$(TOP_SDC) PART_VIEWS=$(PART_VIEWS_DIR) REPORT=$(TOP_PNR)/5_gpl.rpt OUT=$(TOP_PNR)/5_gpl.odb)
 
 top-stitch: top-gpl
 	$(call pnr_stage,$(TOP_PNR),6_stitch.odb,flow/top/6_stitch.tcl,$(TOP_PNR)/5_gpl.odb $(TOP_SDC) $(PART_VIEWS),\
-	  IN=$(TOP_PNR)/5_gpl.odb SDC=$(TOP_SDC) PART_VIEWS=$(PART_PNR) OUT=$(TOP_PNR)/6_stitch.odb)
+	  IN=$(TOP_PNR)/5_gpl.odb SDC=$(TOP_SDC) PART_VIEWS=$(PART_VIEWS_DIR) OUT=$(TOP_PNR)/6_stitch.odb)
 
 top-dpl: top-stitch
 	$(call pnr_stage,$(TOP_PNR),7_dpl.odb,flow/top/7_dpl.tcl,$(TOP_PNR)/6_stitch.odb $(TOP_SDC) $(PART_VIEWS),\
-	  IN=$(TOP_PNR)/6_stitch.odb SDC=$(TOP_SDC) PART_VIEWS=$(PART_PNR) REPORT=$(TOP_PNR)/7_dpl.rpt OUT=$(TOP_PNR)/7_dpl.odb)
+	  IN=$(TOP_PNR)/6_stitch.odb SDC=$(TOP_SDC) PART_VIEWS=$(PART_VIEWS_DIR) REPORT=$(TOP_PNR)/7_dpl.rpt OUT=$(TOP_PNR)/7_dpl.odb)
 
 place-top: top-dpl
 
@@ -127,7 +116,7 @@ check-floorplan-part: place-part
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
 check-floorplan-top: place-top
-	PLATFORM_DIR=$(PNR_PLATFORM) PART_VIEWS=$(PART_PNR) LEVEL=top DB=$(TOP_PNR)/7_dpl.odb \
+	PLATFORM_DIR=$(PNR_PLATFORM) PART_VIEWS=$(PART_VIEWS_DIR) LEVEL=top DB=$(TOP_PNR)/7_dpl.odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must reject a partition whose SRAM is turned by 90 degrees.
@@ -153,9 +142,9 @@ image-part: place-part
 
 # layout picture of the placed top
 image-top: place-top
-	PLATFORM_DIR=$(PNR_PLATFORM) LEVEL=top PART_VIEWS=$(PART_PNR) IN=$(TOP_PNR)/7_dpl.odb OUT=$(TOP_PNR)/7_dpl.def \
+	PLATFORM_DIR=$(PNR_PLATFORM) LEVEL=top PART_VIEWS=$(PART_VIEWS_DIR) IN=$(TOP_PNR)/7_dpl.odb OUT=$(TOP_PNR)/7_dpl.def \
 	  $(OPENROAD) flow/common/write_def.tcl > $(TOP_PNR)/7_dpl.def.log
 	ORFS_PLATFORM=$(PNR_PLATFORM) DEF=$(TOP_PNR)/7_dpl.def PNG=$(TOP_PNR)/mps_top_placed.png WIDTH=900 HEIGHT=700 \
-	  LEFS="$(addprefix $(PNR_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_2P_512x32_c2_bm_bist.lef) $(PART_PNR)/mps_part.lef" \
+	  LEFS="$(addprefix $(PNR_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_2P_512x32_c2_bm_bist.lef) $(PART_VIEWS_DIR)/mps_part.lef" \
 	  klayout -zz -r flow/common/image.py
 	@echo "image-top: $(TOP_PNR)/mps_top_placed.png"

@@ -1,17 +1,17 @@
-# Four-state reset simulation of the placed netlists of both levels
+# Four-state reset simulation of the final netlists of both levels
 
-RESET_SIM := build/h_xsim
+RESET_SIM := build/reset_sim
 
 .PHONY: reset-sim reset-sim-selftest
 
-reset-sim: scan-netlists
-	python3 scripts/reset_sim.py --part $(SCAN_SIM)/mps_part.v --top $(SCAN_SIM)/mps_top.v \
+reset-sim: final-netlists
+	python3 scripts/reset_sim.py --part build/part/final/mps_part.v --top build/top/final/mps_top.v \
 	  --work $(RESET_SIM)/sim
 
 # The simulation must fail lane_ready[3], and nothing else, when its flop
 # has no reset.
-reset-sim-selftest: scan-netlists
-	@if output=$$(python3 scripts/reset_sim.py --part $(SCAN_SIM)/mps_part.v --top $(SCAN_SIM)/mps_top.v \
+reset-sim-selftest: final-netlists
+	@if output=$$(python3 scripts/reset_sim.py --part build/part/final/mps_part.v --top build/top/final/mps_top.v \
 	    --work $(RESET_SIM)/unreset --edit tests/cases/reset_unreset_lane_ready.v 2>&1); then \
 	  echo "$$output"; echo "reset_sim passed a lane_ready flop without reset"; exit 1; \
 	fi; \

@@ -6,7 +6,9 @@ PART_VIEWS_ROUTED := build/part/views
 PART_PLACED ?= build/part/pnr/7_dpl.odb
 ROUTE_PLATFORM ?= build/platform/ihp-sg13g2
 ROUTE_SDC ?= constraints/mps_part.sdc
-ROUTE_VIEW_SDC ?= constraints/mps_part_func.sdc
+# The views are written from the flow SDC, whose scan_en and test_mode are
+# free, so that the top also finds the scan arcs for its test modes.
+ROUTE_VIEW_SDC ?= constraints/mps_part.sdc
 
 .PHONY: part-cts part-grt part-drt part-eco part-fill part-gds route-part views-part image-route-part
 

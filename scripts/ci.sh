@@ -35,6 +35,11 @@ step part-function signoff run signoff/mps_part.toml --only lock,design,bench,co
 step check-cells-selftest make check-cells-selftest
 step check-floorplan-selftest make check-floorplan-selftest
 step check-crossing-resets-selftest make check-crossing-resets-selftest
+step flat-timing-selftest make flat-timing-selftest
+step clock-insertion-selftest make clock-insertion-selftest
+step hold-area-selftest make hold-area-selftest
+step channels-selftest make channels-selftest
+step ir-sum-selftest make ir-sum-selftest
 
 # flow: synthesis of both levels, the partition through detailed placement
 step check-cells make check-cells

@@ -26,9 +26,9 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "mps_part"
-lef = "build/part/pnr/mps_part.lef"
+lef = "build/part/views/mps_part.lef"
 gds = "build/part/final/mps_part.gds"
-lib = { slow = "build/part/pnr/mps_part_slow.lib", typical = "build/part/pnr/mps_part_typ.lib", fast = "build/part/pnr/mps_part_fast.lib" }
+lib = { slow = "build/part/views/mps_part_slow.lib", typical = "build/part/views/mps_part_typ.lib", fast = "build/part/views/mps_part_fast.lib" }
 
 # scan
 [[inserted]]

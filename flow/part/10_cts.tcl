@@ -90,18 +90,18 @@ proc net_loads {net} {
 
 # Early registers on branch nets
 #
-# The tree builder hangs some registers straight on branch buffers. Where
-# such a group comes out early by more than half a leaf buffer's delay, it
-# gets a leaf buffer of its own. The later ones stay, since a buffer would
-# push them past the rest.
-set split_margin 0.1
+# The tree builder hangs some registers straight on branch buffers, a leaf
+# stage ahead of the rest. Where such a group comes out early by more than a
+# leaf stage's delay against the latest register, it gets a leaf buffer of
+# its own.
+set split_margin 0.25
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set arrival {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set arrival [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
 }
-set mean_arrival [expr {[tcl::mathop::+ {*}[dict values $arrival]] / [dict size $arrival]}]
+set latest_arrival [tcl::mathfunc::max {*}[dict values $arrival]]
 
 set leaf_master [[lindex [leaf_buffers] 0] getMaster]
 set split_index 0
@@ -124,7 +124,7 @@ foreach net [[block] getNets] {
     continue
   }
   set group_arrival [expr {[tcl::mathop::+ {*}[lmap iterm $registers {dict get $arrival $iterm}]] / [llength $registers]}]
-  if {$group_arrival > $mean_arrival - $split_margin} {
+  if {$group_arrival > $latest_arrival - $split_margin} {
     continue
   }
 
@@ -204,6 +204,8 @@ foreach inst [macros] {
 if {$tap_index != [llength [macros]]} {
   utl::error FLW 102 "tapped $tap_index of [llength [macros]] SRAMs"
 }
+
+source [file join [file dirname [info script]] .. common clock_trim.tcl]
 detailed_placement
 
 # Propagated clocks from here on

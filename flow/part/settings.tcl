@@ -15,14 +15,18 @@ set extra_libs {slow {} typ {} fast {}}
 
 # Floorplan
 #
-# Two SRAMs (685.49 um) and the central channel fill the width. The core edge
-# sits two rows inside the die, on the site grid (0.48 x 3.78 um).
-set die_area {0 0 1605.12 1088.64}
-set core_area {7.68 7.56 1597.44 1081.08}
+# Two SRAMs (685.49 um) and the central channel fill the width. The height
+# holds the frozen netlist's cells and SRAMs at 52% of the core, in 269 rows.
+# The core edge sits two rows inside the die, on the site grid (0.48 x 3.78 um).
+set die_area {0 0 1605.12 1031.94}
+set core_area {7.68 7.56 1597.44 1024.38}
 set site_width 0.48
 set row_height 3.78
 set bank_pattern {*bank*}
-set row_gap 230.0
+# The queue band between the SRAM rows holds a quarter of the cells and the
+# lower band the rest. At the frozen outline a 230 um queue band left the
+# lower band 347 um high, and global routing overflowed there (run 011).
+set row_gap 180.0
 set sram_halo 20.0
 set sram_orient_west R0
 set sram_orient_east MY

@@ -18,17 +18,18 @@ set extra_libs [list slow $part_views/mps_part_slow.lib typ $part_views/mps_part
 
 # Floorplan
 #
-# Two partition columns 30.24 um apart and two rows around an 80-row spine
-# (302.4 um) fill the core exactly, so rows remain only in the spine. The
+# Two partition columns 30.24 um apart set the width, and the die keeps the
+# 1.3:1 outline. The two partition rows and a 110-row spine (415.8 um) between
+# them then fill the core exactly, so rows remain only in the spine. The
 # margins to the die edge take the south pins' entry and the top's grid ends.
 set die_area {0 0 3279.84 2525.04}
 set core_area {19.68 22.68 3260.16 2502.36}
 set site_width 0.48
 set row_height 3.78
 set part_width 1605.12
-set part_height 1088.64
+set part_height 1031.94
 set channel 30.24
-set spine_height 302.4
+set spine_height 415.8
 set part_halo {15.12 3.78}
 set part_places {
   u_part0 {north west R0}

@@ -1,0 +1,164 @@
+# Clock skew trim, sourced by the clock-tree stage after the tree is built
+#
+# The tree builder leaves the leaf nets in the far corners of the block up to
+# 0.3 ns later than the bulk of the registers, since one branch buffer there
+# drives leaves spread over 500 um, and sg13g2_buf_8 is the largest approved
+# buffer. So we slow down the early branches instead: a leaf buffer, then
+# its parent, whose whole subtree arrives early by more than a drive step is
+# given the next weaker drive, and one that ends up past the latest arrival of
+# the block gets its drive back. Each round estimates the wires again, since
+# replace_cell drops the parasitics of the nets that it touches.
+set trim_drives {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+set trim_room 0.06
+set trim_slew 0.25
+set trim_rounds 3
+
+proc clock_loads {inst} {
+  set children {}
+  set sinks {}
+  set driven [$inst findITerm X]
+  if {$driven eq "NULL" || [$driven getNet] eq "NULL"} {
+    return [list {} {}]
+  }
+  foreach load [[$driven getNet] getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set name [[$load getMTerm] getName]
+    # The tree builder's dummy loads have no output net.
+    set output [[$load getInst] findITerm X]
+    if {$name eq "A" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend children [$load getInst]
+    } elseif {$name in {CLK A_CLK B_CLK}} {
+      lappend sinks $load
+    }
+  }
+  return [list $children $sinks]
+}
+
+proc subtree_late {inst} {
+  lassign [clock_loads $inst] children sinks
+  set late 0.0
+  foreach sink $sinks {
+    set late [expr {max($late, [get_property [dict get $::tree_pins $sink] arrival_max_rise])}]
+  }
+  foreach child $children {
+    set late [expr {max($late, [subtree_late $child])}]
+  }
+  return $late
+}
+
+proc output_slew {inst} {
+  set worst 0.0
+  foreach load [[[$inst findITerm X] getNet] getITerms] {
+    if {[$load isInputSignal] && [dict exists $::tree_pins $load]} {
+      set worst [expr {max($worst, [get_property [dict get $::tree_pins $load] slew_max])}]
+    }
+  }
+  return $worst
+}
+
+proc tree_pins {} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_nets -hierarchical {clk clknet_*}]] {
+    dict set pins [sta::sta_to_db_pin $pin] $pin
+  }
+  return $pins
+}
+
+proc step_drive {name offset} {
+  set inst [[block] findInst $name]
+  set index [expr {[lsearch $::trim_drives [[$inst getMaster] getName]] + $offset}]
+  if {$index < 0 || $index >= [llength $::trim_drives]} {
+    return 0
+  }
+  replace_cell [get_cells $name] [lindex $::trim_drives $index]
+  return 1
+}
+
+# Tree buffers by level: leaves drive only clock pins, parents drive leaves.
+set leaves {}
+set parents {}
+foreach inst [[block] getInsts] {
+  if {[lsearch $trim_drives [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  lassign [clock_loads $inst] children sinks
+  if {[llength $sinks] > 0 && [llength $children] == 0} {
+    lappend leaves [$inst getName]
+  }
+}
+foreach name $leaves {
+  set parent [[[[[block] findInst $name] findITerm A] getNet] getITerms]
+  foreach iterm $parent {
+    if {[$iterm isOutputSignal] && [lsearch $trim_drives [[[$iterm getInst] getMaster] getName]] >= 0} {
+      dict set parents [[$iterm getInst] getName] 1
+    }
+  }
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set tree_pins [tree_pins]
+set registers [all_registers -edge_triggered -clock_pins]
+set ceiling [tcl::mathfunc::max {*}[lmap pin $registers {get_property $pin arrival_max_rise}]]
+set weakened 0
+foreach level [list $leaves [dict keys $parents]] {
+  for {set round 0} {$round < $trim_rounds} {incr round} {
+    set changed 0
+    foreach name $level {
+      set inst [[block] findInst $name]
+      set late [subtree_late $inst]
+      if {$late > $ceiling + 0.005 || [output_slew $inst] > $trim_slew} {
+        incr changed [step_drive $name -1]
+        incr weakened -1
+      } elseif {$ceiling - $late > $trim_room && [step_drive $name 1]} {
+        incr changed
+        incr weakened
+      }
+    }
+    estimate_parasitics -placement
+    set tree_pins [tree_pins]
+    if {$changed == 0} {
+      break
+    }
+  }
+}
+# Leaves still early by more than a stage at the weakest drive get one more
+# buffer ahead of them, and give back drive where that overshoots.
+set trim_stage 0.12
+set stage_master [[ord::get_db] findMaster [lindex $trim_drives end]]
+set staged {}
+foreach name $leaves {
+  set inst [[block] findInst $name]
+  if {[[$inst getMaster] getName] ne [lindex $trim_drives end] || $ceiling - [subtree_late $inst] < $trim_stage} {
+    continue
+  }
+  set index [llength $staged]
+  set input [$inst findITerm A]
+  set parent [$input getNet]
+  set stage [odb::dbInst_create [block] $stage_master clkbuf_trim_$index]
+  set net [odb::dbNet_create [block] clknet_trim_$index]
+  $net setSigType CLOCK
+  $input disconnect
+  [$stage findITerm A] connect $parent
+  [$stage findITerm X] connect $net
+  $input connect $net
+  lassign [$inst getLocation] x y
+  $stage setLocation $x $y
+  $stage setPlacementStatus PLACED
+  lappend staged $name
+}
+estimate_parasitics -placement
+set tree_pins [tree_pins]
+foreach name $staged {
+  if {[subtree_late [[block] findInst $name]] > $ceiling + 0.005} {
+    step_drive $name -1
+  }
+}
+estimate_parasitics -placement
+utl::info FLW 105 "[llength $staged] leaves given another stage ahead of them"
+
+set values [lmap pin $registers {get_property $pin arrival_max_rise}]
+utl::info FLW 104 [format "%d drive steps down on %d leaves and %d parents, registers at %.3f to %.3f ns under %.3f ns" \
+  $weakened [llength $leaves] [dict size $parents] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $ceiling]
