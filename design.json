@@ -58,7 +58,8 @@
       "+test=stream",
       "+test=binning",
       "+test=saturation",
-      "+test=control"
+      "+test=control",
+      "+test=credit"
     ]
   },
   "spec": "doc/interface.rst",

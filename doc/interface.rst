@@ -117,7 +117,8 @@ both taken, and the write is carried out first. Reserved bits read as 0.
 
 An answer to a register access comes 3 ``axil_clk`` cycles after the last of
 the write's address and data beats, or after the read address. GROUP
-accesses take 4 cycles and MAP accesses 5, because they go to a partition.
+accesses and MAP writes take 4 cycles and MAP reads 5, because they go to a
+partition and a MAP read also waits for its SRAM.
 The master must not rely on these figures, which are given for planning.
 
 Register map

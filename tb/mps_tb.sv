@@ -128,6 +128,7 @@ module mps_tb;
   int pixel_span [LANES];
   int script_pixel [LANES][$];
   int script_time [LANES][$];
+  longint script_after [LANES];
   int time_low = 0;
   int time_high = 4095;
   bit edge_times = 0;
@@ -204,6 +205,9 @@ module mps_tb;
   longint last_marker_cycle = 0;
   longint transfer_cycle [LANES];
   longint answer_cycle = 0;
+  longint request_beat_cycle = 0;
+  longint answer_rise_cycle = 0;
+  bit answer_up = 0;
   int frames_checked = 0;
   int unsigned got [MACRO_PIXELS][BINS];
   int release_phase_count [3][2];
@@ -224,6 +228,7 @@ module mps_tb;
   initial begin
     foreach (lane_rate[i]) begin
       lane_rate[i] = 0;
+      script_after[i] = 0;
       pixel_base[i] = 0;
       pixel_span[i] = 1;
       divert_on[i] = 0;
@@ -443,6 +448,10 @@ module mps_tb;
     b_fire = s_axil_bvalid && s_axil_bready && axi_busy && axi_write && aw_done && w_done;
     r_fire = s_axil_rvalid && s_axil_rready && axi_busy && !axi_write && ar_done;
     if (b_fire || r_fire) answer_cycle = cycle;
+    // edges of the last request beat and of the answer's rise
+    if (aw_fire || w_fire || ar_fire) request_beat_cycle = cycle + 1;
+    if ((s_axil_bvalid || s_axil_rvalid) && !answer_up) answer_rise_cycle = cycle - 1;
+    answer_up = s_axil_bvalid || s_axil_rvalid;
     sampled_bresp = s_axil_bresp;
     sampled_rresp = s_axil_rresp;
     sampled_rdata = s_axil_rdata;
@@ -489,7 +498,7 @@ module mps_tb;
     int pixel;
     for (int lane = 0; lane < LANES; lane++) begin
       if (lane_valid[lane] && !lane_fire[lane]) continue;
-      if (script_pixel[lane].size() > 0) begin
+      if (script_pixel[lane].size() > 0 && cycle >= script_after[lane]) begin
         lane_valid[lane] = 1'b1;
         lane_pixel[9 * lane +: 9] = 9'(script_pixel[lane].pop_front());
         lane_time[12 * lane +: 12] = 12'(script_time[lane].pop_front());
@@ -686,6 +695,24 @@ module mps_tb;
       fail($sformatf("read 0x%04h: SLVERR with data 0x%08h", address, data));
     end else if (known && data != expected_data) begin
       fail($sformatf("read 0x%04h: 0x%08h, expected 0x%08h", address, data, expected_data));
+    end
+  endtask
+
+  // An undisturbed access with its answer after the stated number of axil_clk cycles
+  task automatic answer_time_check(bit write, logic [15:0] address, int expected);
+    int answer;
+    logic [1:0] response;
+    logic [31:0] data;
+    logic [31:0] value;
+    bit known;
+    void'(model.read_register(address, value, known));
+    axi_start(write, address, value, 4'hf);
+    axi_wait(answer, response, data);
+    if (answer != ANSWER_TAKEN || response != RESP_OKAY) begin
+      fail($sformatf("%s 0x%04h: answer %0d response %b", write ? "write" : "read", address, answer, response));
+    end else if (answer_rise_cycle - request_beat_cycle != 2 * expected) begin
+      fail($sformatf("%s 0x%04h answered %0d clk cycles after its last beat, expected %0d axil_clk cycles",
+                     write ? "write" : "read", address, answer_rise_cycle - request_beat_cycle, expected));
     end
   endtask
 
@@ -1482,6 +1509,17 @@ module mps_tb;
     reg_check(ADDR_FRAME);
     for (int m = 0; m < 64; m++) reg_check(group_address(m));
 
+    // answer times
+    for (int k = 0; k < 2; k++) begin
+      answer_time_check(k == 1, ADDR_ID, 3);
+      answer_time_check(k == 1, ADDR_CTRL, 3);
+      answer_time_check(k == 1, ADDR_DRAIN_DELAY, 3);
+      answer_time_check(k == 1, ADDR_FRAME, 3);
+      answer_time_check(k == 1, group_address(5 + 16 * k), 4);
+      if (k == 0) answer_time_check(0, map_address(3, 17), 5);
+      answer_time_check(k == 1, ADDR_CTRL, 3);
+    end
+
     // reserved bits, read-only registers, low address bits
     axi_split = 1;
     axi_ready_percent = 60;
@@ -1818,6 +1856,56 @@ module mps_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // credit: bank credits run out before the first one comes back
+
+  // Two streams of each pool start a short burst on one bank from full
+  // credit. The first credit returns only some five cycles after the first
+  // grant, so a lane that starts a cycle or two late leaves the credit at 1,
+  // 2 or 3 in a cycle without a return, with the heads in many orders.
+  task automatic credit_edge_bursts(int partition, int bank, int streams[$], int bursts);
+    bit active [LANES];
+    load_backlog_map(partition, bank, streams, 0);
+    foreach (active[l]) active[l] = 0;
+    foreach (streams[i]) active[streams[i] / 2] = 1;
+    for (int burst = 0; burst < bursts; burst++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (!active[l]) continue;
+        script_after[l] = cycle + random_below(3);
+        repeat (8 + random_below(5)) begin
+          script_pixel[l].push_back(300);
+          script_time[l].push_back(random_below(4096));
+        end
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (active[l]) wait_scripted(l);
+      end
+      step(48 + random_below(16));
+    end
+  endtask
+
+  // Each bank meets every candidate of both pools, paired once across the
+  // two halves of its pool's priority order and once within a half.
+  task automatic test_credit();
+    int pairs [8][2] = '{'{0, 5}, '{1, 6}, '{2, 7}, '{3, 4}, '{0, 2}, '{1, 3}, '{4, 6}, '{5, 7}};
+    int streams[$];
+    int candidate;
+    bring_up();
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int set = 0; set < 8; set++) begin
+        streams.delete();
+        for (int pool = 0; pool < 2; pool++) begin
+          for (int k = 0; k < 2; k++) begin
+            candidate = pairs[4 * (set / 4) + (set + pool) % 4][k];
+            streams.push_back(4 * (candidate / 2) + 2 * pool + candidate % 2);
+          end
+        end
+        credit_edge_bursts(bank / 2, bank % 2, streams, 10);
+      end
+    end
+    end_frame();
+  endtask
+
+  // ------------------------------------------------------------------
 
   initial begin
     int unsigned seed;
@@ -1835,6 +1923,7 @@ module mps_tb;
       "binning": test_binning();
       "saturation": test_saturation();
       "control": test_control();
+      "credit": test_credit();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     step(20);
