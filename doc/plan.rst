@@ -354,7 +354,7 @@ utilization of the frozen netlist, standard cells and SRAMs over the core:
 * Width: 7.68 + 685.49 + 218.78 + 685.49 + 7.68 = 1,605.12 um. Two SRAMs a
   row, the central channel and a margin of two sites on each side. The SRAM
   rows fix it.
-* Synthesized partition (run 011): 16,892 cells, 841,542 um2, of which the
+* Synthesized partition (run 011): 16,888 standard cells and four SRAMs, 841,542 um2, of which the
   four SRAMs take 4 x 150,650 = 602,600 um2 and the standard cells 238,942
   um2.
 * Core height: 841,542 / (0.52 x 1,589.76) = 1,018.0 um, or 269 rows of

@@ -11,3 +11,6 @@ run,what,stage,wns_ns,tns_ns,hold,overflow,drc,area
 008,scan shift-capture-shift simulation,placed netlists,n/a,n/a,n/a,n/a,n/a,"8 chains of 1,514 to 1,515 flops, all pass"
 009,"partition repaired after routing, signed off",GDS,+0.297,0,+0.031,0,0,"54.6% of the core, 328,758 um2 of cells"
 010,four-state reset simulation,placed netlists,n/a,n/a,n/a,n/a,n/a,"16 control outputs defined, pass"
+011,"partition at the frozen outline, 230 um queue band",global route,n/a,n/a,n/a,189,n/a,"1,605.12 x 1,031.94 um"
+011,"partition, placement density 0.45",global route,n/a,n/a,n/a,199,n/a,"1,605.12 x 1,031.94 um"
+011,"partition, 180 um queue band, clock trim, signed off",GDS,+0.084,0,+0.040,0,0,"57% of the core, 322,470 um2 of cells"

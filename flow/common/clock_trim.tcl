@@ -10,7 +10,10 @@
 # replace_cell drops the parasitics of the nets that it touches.
 set trim_drives {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set trim_room 0.06
-set trim_slew 0.25
+# Sign-off holds clock-pin slew to 150 ps at the typical corner. That is about
+# 0.24 ns at the slow one once extracted, which reads about 1.4 times the
+# placement estimate, so the estimate may reach 0.15 ns.
+set trim_slew 0.15
 set trim_rounds 3
 
 proc clock_loads {inst} {
@@ -102,17 +105,24 @@ estimate_parasitics -placement
 set tree_pins [tree_pins]
 set registers [all_registers -edge_triggered -clock_pins]
 set ceiling [tcl::mathfunc::max {*}[lmap pin $registers {get_property $pin arrival_max_rise}]]
+# A buffer that had to get its drive back is not weakened again, and the
+# last round's steps are checked once more on fresh wires.
 set weakened 0
+set held {}
 foreach level [list $leaves [dict keys $parents]] {
-  for {set round 0} {$round < $trim_rounds} {incr round} {
+  for {set round 0} {$round <= $trim_rounds} {incr round} {
     set changed 0
     foreach name $level {
       set inst [[block] findInst $name]
       set late [subtree_late $inst]
       if {$late > $ceiling + 0.005 || [output_slew $inst] > $trim_slew} {
-        incr changed [step_drive $name -1]
-        incr weakened -1
-      } elseif {$ceiling - $late > $trim_room && [step_drive $name 1]} {
+        if {[step_drive $name -1]} {
+          incr changed
+          incr weakened -1
+          dict set held $name 1
+        }
+      } elseif {$round < $trim_rounds && ![dict exists $held $name] && $ceiling - $late > $trim_room \
+                  && [step_drive $name 1]} {
         incr changed
         incr weakened
       }
@@ -124,14 +134,16 @@ foreach level [list $leaves [dict keys $parents]] {
     }
   }
 }
-# Leaves still early by more than a stage at the weakest drive get one more
-# buffer ahead of them, and give back drive where that overshoots.
+
+# Leaves still early by more than a stage, at the weakest drive that the
+# slew allows, get one more buffer ahead of them, and give back drive where
+# that overshoots.
 set trim_stage 0.12
 set stage_master [[ord::get_db] findMaster [lindex $trim_drives end]]
 set staged {}
 foreach name $leaves {
   set inst [[block] findInst $name]
-  if {[[$inst getMaster] getName] ne [lindex $trim_drives end] || $ceiling - [subtree_late $inst] < $trim_stage} {
+  if {$ceiling - [subtree_late $inst] < $trim_stage} {
     continue
   }
   set index [llength $staged]
