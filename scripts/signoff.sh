@@ -29,8 +29,10 @@ step() {
 }
 
 # layout of both levels, the partition first
+# TOP_REPAIRED in the environment passes on to the top's fill stage (see
+# flow/top_route.mk).
 step route-part make route-part views-part
-step route-top make route-top
+step route-top make route-top ${TOP_REPAIRED:+TOP_REPAIRED=$TOP_REPAIRED}
 
 # the sign-off command, every check
 step signoff-part signoff run signoff/mps_part.toml --out "$out/mps_part" -j "$jobs"

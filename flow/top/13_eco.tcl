@@ -75,6 +75,11 @@ proc extract_corners {label} {
     file delete $path
   }
   file delete $raw
+
+  # The port budgets refer to the register nearest the mean clock arrival,
+  # which the SDC picks as it is read, so it is read again on these wires as
+  # sign-off reads it.
+  read_flow_sdc $::env(SDC)
 }
 
 # Figures
