@@ -14,3 +14,5 @@ run,what,stage,wns_ns,tns_ns,hold,overflow,drc,area
 011,"partition at the frozen outline, 230 um queue band",global route,n/a,n/a,n/a,189,n/a,"1,605.12 x 1,031.94 um"
 011,"partition, placement density 0.45",global route,n/a,n/a,n/a,199,n/a,"1,605.12 x 1,031.94 um"
 011,"partition, 180 um queue band, clock trim, signed off",GDS,+0.084,0,+0.040,0,0,"57% of the core, 322,470 um2 of cells"
+012,"top first pass, unrepaired",GDS,-2.049,-29.98,+0.006,0,6,"34,624 cells, 481,197 um2"
+013,make signoff (top sign-off stopped in DRC),GDS,-2.078 (flat),-30.09,+0.040,0,6,"partition SIGNOFF PASS; top 10 checks failed"

@@ -34,7 +34,8 @@ step() {
 step route-part make route-part views-part
 step route-top make route-top ${TOP_REPAIRED:+TOP_REPAIRED=$TOP_REPAIRED}
 
-# the sign-off command, every check
+# the sign-off command, every check; the top's levels and LVS checks read
+# the partition's finished run, so the partition goes first
 step signoff-part signoff run signoff/mps_part.toml --out "$out/mps_part" -j "$jobs"
 step signoff-top signoff run signoff/mps_top.toml --out "$out/mps_top" -j "$jobs"
 
