@@ -84,4 +84,12 @@ placed cells, cell area      23,270, 322,470 um2
 
 The figures are in ``runs/signoff.csv`` (``--record``).
 
+Testbench. A third round of tests (commit ``c0ff661``) added a run that
+drives each bank's credit down to one to three in a cycle with no return,
+and checks of the answer times of quiet register accesses. ``signoff run
+--only mutants`` then caught 25 of 30 top mutants (20 of 20 in control
+logic, 26 needed), against 23 before, and the partition stayed at 27 of 30.
+``--only coverage`` gave 100% of lines and 97.95% of branches at the top and
+100% and 97.67% in the partition.
+
 .. image:: mps_part_routed.png
