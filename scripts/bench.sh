@@ -5,6 +5,12 @@ set -u
 cd "$(dirname "$0")/.."
 build=${BENCH_BUILD:-build/bench}
 threads=${BENCH_JOBS:-4}
+testbench=${BENCH_TB:-tb/mps_tb.sv}
+
+# Random start states, as the gate-level runs of sign-off use them. Each seed
+# repeats every run with all flops and memories filled at random, and 0 is
+# the plain run from zeros.
+seeds=${BENCH_SEEDS:-0}
 
 # The run list, as design.json takes it
 runs=(
@@ -55,12 +61,13 @@ done
 # build
 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
   -j "$threads" --top-module mps_tb -Mdir "$build/obj" -o mps_tb \
+  --x-initial unique --x-assign unique \
   +define+FUNCTIONAL \
   "${rtl[@]}" \
   "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$build/sg13g2_lgcp_1.v" \
-  model/mps_model.sv tb/mps_tb.sv \
+  model/mps_model.sv "$testbench" \
   > "$build/logs/build.log" 2>&1
 status=$?
 if [ $status -ne 0 ] || [ ! -x "$build/obj/mps_tb" ]; then
@@ -71,13 +78,21 @@ fi
 
 # run each entry; the last line that Verilator itself did not print decides
 failed=0
-printf '%-22s %-6s %10s %8s\n' run result sim_ns wall_s
+total=0
+printf '%-30s %-6s %10s %8s\n' run result sim_ns wall_s
+for seed in $seeds; do
 for entry in "${runs[@]}"; do
   name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
+  start_state=()
+  if [ "$seed" != 0 ]; then
+    name="$name,seed$seed"
+    start_state=(+verilator+rand+reset+2 "+verilator+seed+$seed")
+  fi
   log="$build/logs/${name//[=,]/_}.log"
   start=$(date +%s.%N)
+  total=$((total + 1))
   # shellcheck disable=SC2086
-  "$build/obj/mps_tb" $entry +period_ns=8.51 > "$log" 2>&1
+  "$build/obj/mps_tb" $entry +period_ns=8.51 "${start_state[@]}" > "$log" 2>&1
   code=$?
   wall=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | tail -n 1)
@@ -87,12 +102,13 @@ for entry in "${runs[@]}"; do
     result=FAIL
     failed=$((failed + 1))
   fi
-  printf '%-22s %-6s %10s %8.1f\n' "$name" "$result" "${simulated:-?}" "$wall"
+  printf '%-30s %-6s %10s %8.1f\n' "$name" "$result" "${simulated:-?}" "$wall"
   grep -h '^FIGURE' "$log" | sed 's/^/    /'
+done
 done
 
 if [ $failed -ne 0 ]; then
-  echo "bench: $failed of ${#runs[@]} runs failed, logs in $build/logs"
+  echo "bench: $failed of $total runs failed, logs in $build/logs"
   exit 1
 fi
-echo "bench: all ${#runs[@]} runs passed"
+echo "bench: all $total runs passed"

@@ -762,11 +762,17 @@ module mps_tb;
   endtask
 
   // Both resets fall before the first clock edge, so that the asynchronous
-  // clears act on a random start state before any flop is clocked.
+  // clears act on a random start state before any flop is clocked. The
+  // partitions are cleared by the spine's core reset, which may already start
+  // low and then never falls, so test_mode is held high while the pins fall
+  // to pass the edge straight to every clear, and dropped before the clock.
   task automatic bring_up();
-    #(period_ns * 0.1);
+    test_mode = 1'b1;
+    #(period_ns * 0.05);
     rst_n = 1'b0;
     axil_rst_n = 1'b0;
+    #(period_ns * 0.05);
+    test_mode = 1'b0;
     step(3);
     $display("test %s, clock period %0.3f ns", test_name, period_ns);
     checks_on = 1;
