@@ -7,53 +7,65 @@ cd "$(dirname "$0")/.."
 jobs=${SIGNOFF_JOBS:-8}
 out=build/signoff
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
+rm -f "$out"/*.step
 
+# Each step leaves its verdict in NAME.step, so that steps in a background
+# group are counted too.
 step() {
   local name=$1
   shift
   local start=$SECONDS
   echo "== $name"
   if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   pass ($((SECONDS - start)) s)"
+    echo pass > "$out/$name.step"
+    echo "   $name: pass ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo fail > "$out/$name.step"
     tail -20 "$out/$name.log"
-    echo "   FAIL ($((SECONDS - start)) s), log $out/$name.log"
+    echo "   $name: FAIL ($((SECONDS - start)) s), log $out/$name.log"
   fi
-  grep -E "^(PASS|FAIL|OPEN|SIGNOFF|figures)|: (PASS|FAIL)" "$out/$name.log" | sed 's/^/   /' | head -40 || true
+  grep -E "^(PASS|FAIL|OPEN|SIGNOFF|figures)|: (PASS|FAIL)" "$out/$name.log" | sed "s/^/   $name: /" | head -40 || true
 }
 
 # layout of both levels, the partition first
 step route-part make route-part views-part
 step route-top make route-top
 
+# Own checks on the final layouts, beside the sign-off runs. None of these
+# reads a sign-off report.
+own_checks() {
+  step check-cells-final make check-cells-final
+  step flat-timing make flat-timing
+  step clock-insertion make clock-insertion
+  step hold-area make hold-area
+  step channels make channels
+  step scan-sim make scan-sim
+  step reset-sim make reset-sim
+  step views make views
+  step cell-usage make cell-usage
+  step rate make rate
+  step selftests make check-cells-selftest check-floorplan-selftest check-crossing-resets-selftest \
+    scan-sim-selftest reset-sim-selftest flat-timing-selftest clock-insertion-selftest \
+    hold-area-selftest channels-selftest ir-sum-selftest cell-usage-selftest rate-selftest
+}
+own_checks &
+own=$!
+
 # the sign-off command, every check; the top's levels and LVS checks read
 # the partition's finished run, so the partition goes first
 step signoff-part signoff run signoff/mps_part.toml --out "$out/mps_part" -j "$jobs"
 step signoff-top signoff run signoff/mps_top.toml --out "$out/mps_top" -j "$jobs"
+wait "$own"
 
-# own checks on the final layouts
-step check-cells-final make check-cells-final
-step flat-timing make flat-timing
-step clock-insertion make clock-insertion
-step hold-area make hold-area
-step channels make channels
+# checks that read the sign-off reports
 step ir-sum make ir-sum
-step scan-sim make scan-sim
-step reset-sim make reset-sim
+step views-check make views-check
 
-# each own check fails on its bad input
-step selftests make check-cells-selftest check-floorplan-selftest check-crossing-resets-selftest \
-  scan-sim-selftest reset-sim-selftest flat-timing-selftest clock-insertion-selftest \
-  hold-area-selftest channels-selftest ir-sum-selftest
-
+passed=$(grep -lx pass "$out"/*.step | wc -l)
+failures=$(grep -lx fail "$out"/*.step | xargs -r -n1 basename | sed 's/\.step$//' | tr '\n' ' ')
+failed=$(grep -lx fail "$out"/*.step | wc -l)
 echo "signoff: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
-  echo "failed steps: ${failures[*]}"
+  echo "failed steps: $failures"
   exit 1
 fi
