@@ -16,3 +16,17 @@ mps_part,setup_slack_ns,0.487413
 mps_part,synth_cells,16888
 mps_part,timed_endpoints,16187
 mps_part,wire_length_um,1.49603e+06
+mps_top,bench_cycles,73208
+mps_top,bench_drain_cycles,2104
+mps_top,bench_sustained_events_per_kcycle,3746
+mps_top,bench_traffic_full_ns,492717
+mps_top,excepted_endpoints,26
+mps_top,exceptions,11
+mps_top,hold_slack_ns,0.067569
+mps_top,max_delays_ns,4
+mps_top,period_ns,8.51
+mps_top,power_mw,154.449
+mps_top,setup_slack_ns,0.049542
+mps_top,synth_cells,27315
+mps_top,timed_endpoints,24306
+mps_top,wire_length_um,3.16506e+06
