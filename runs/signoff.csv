@@ -20,6 +20,9 @@ mps_top,bench_cycles,73208
 mps_top,bench_drain_cycles,2104
 mps_top,bench_sustained_events_per_kcycle,3746
 mps_top,bench_traffic_full_ns,492717
+mps_top,cell_area_um2,500161
+mps_top,core_area_um2,8.03535e+06
+mps_top,die_area_um2,8.28173e+06
 mps_top,excepted_endpoints,26
 mps_top,exceptions,11
 mps_top,hold_slack_ns,0.067569
