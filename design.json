@@ -59,7 +59,8 @@
       "+test=binning",
       "+test=saturation",
       "+test=control",
-      "+test=credit"
+      "+test=credit",
+      "+test=allocator"
     ]
   },
   "spec": "doc/interface.rst",

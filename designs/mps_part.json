@@ -52,7 +52,9 @@
       "+test=stream",
       "+test=binning",
       "+test=saturation",
-      "+test=control"
+      "+test=control",
+      "+test=credit",
+      "+test=allocator"
     ]
   },
   "spec": "doc/interface.rst",

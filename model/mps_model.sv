@@ -15,6 +15,23 @@ package mps_model;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
+  // Edge counts at the ports. Event edges count from the
+  // lane transfer (E0), register edges from the last beat of an access (A0),
+  // reset edges from the first clk edge after the pin rises (edge 1).
+  localparam int LOOKUP_EDGE = 2;
+  localparam int SPINE_EDGE = 5;
+  localparam int GRANT_TO_BIN = 3;
+  localparam int BIN_TO_ISSUE = 2;
+  localparam int ISSUE_TO_WRITE = 2;
+  localparam int CONFIG_EDGE = 5;
+  localparam int PHASE_SEND_EDGE = 6;
+  localparam int LOCAL_EDGE = 3;
+  localparam int ROTATION_START = 3;
+  localparam int DRAIN_MIN_WAIT = 10;
+  localparam int DRAIN_IDLE_WAIT = 10;
+  localparam int FIRST_BEAT = 6;
+  localparam int LANES_OPEN = 530;
+
   // register addresses
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CTRL = 16'h0004;
@@ -57,6 +74,55 @@ package mps_model;
     return 2 * (beat & 63) + odd;
   endfunction
 
+  // Crossbar allocation at one edge. Stream s = 4i + 2l + d carries
+  // destination d of lane 2i + l, and is candidate 2i + d of pool l (slots 2l
+  // and 2l + 1) of the partition that its head addresses. Each pool grants
+  // the first two eligible candidates in the order that starts at candidate
+  // rotation[2:0]. A candidate is eligible when it has fewer than two
+  // requesters of its bank ahead of it in its pool, and its bank has more
+  // credits than those requesters plus the other pool's requesters of that
+  // bank (at most two), when the other pool is first (rotation[3]).
+  function automatic logic [15:0] allocate(logic [15:0] head_valid, int head_part [16], bit head_bank [16],
+                                           int rotation, int credit [4][2]);
+    logic [15:0] grant;
+    int first_pool;
+    int stream;
+    int candidate;
+    int bank;
+    int earlier;
+    int pool_count [2][2];
+    int same_ahead [2];
+    int won;
+    grant = '0;
+    first_pool = (rotation >> 3) & 1;
+    for (int p = 0; p < 4; p++) begin
+      foreach (pool_count[l, b]) pool_count[l][b] = 0;
+      for (int l = 0; l < 2; l++) begin
+        for (int c = 0; c < 8; c++) begin
+          stream = 4 * (c / 2) + 2 * l + c % 2;
+          if (head_valid[stream] && head_part[stream] == p) pool_count[l][head_bank[stream]]++;
+        end
+      end
+      for (int l = 0; l < 2; l++) begin
+        same_ahead = '{0, 0};
+        won = 0;
+        for (int k = 0; k < 8; k++) begin
+          candidate = (rotation + k) % 8;
+          stream = 4 * (candidate / 2) + 2 * l + candidate % 2;
+          if (!head_valid[stream] || head_part[stream] != p) continue;
+          bank = head_bank[stream];
+          earlier = l == first_pool ? 0 : (pool_count[1 - l][bank] > 2 ? 2 : pool_count[1 - l][bank]);
+          if (same_ahead[bank] < 2 && credit[p][bank] > same_ahead[bank] + earlier && won < 2) begin
+            grant[stream] = 1'b1;
+            won++;
+          end
+          same_ahead[bank]++;
+        end
+      end
+    end
+    return grant;
+  endfunction
+
   // A drained or expected frame
   class frame_record;
     int unsigned counts [MACRO_PIXELS][BINS];
@@ -64,6 +130,7 @@ package mps_model;
     bit phase;
     longint marker_cycle;
     int drain_delay;
+    longint first_beat_due;
 
     function new();
       foreach (counts[m, b]) counts[m][b] = 0;
@@ -71,6 +138,7 @@ package mps_model;
       phase = 0;
       marker_cycle = 0;
       drain_delay = 0;
+      first_beat_due = -1;
     endfunction
 
     function logic [63:0] beat_data(int beat);
@@ -160,6 +228,16 @@ package mps_model;
       if (counts[macro_pixel][bin] > COUNT_MAX) counts[macro_pixel][bin] = COUNT_MAX;
     endfunction
 
+    // One destination binned with a given GROUP word, for requests whose
+    // binning edge decides between an old and a new word
+    function void add_destination_with(logic [7:0] dest, int time_value, logic [31:0] group_value);
+      logic [31:0] kept;
+      kept = group[dest[5:0]];
+      group[dest[5:0]] = group_value;
+      add_destination(dest, time_value);
+      group[dest[5:0]] = kept;
+    endfunction
+
     // An accepted lane transfer
     function void add_event(int lane, int pixel, int time_value);
       logic [15:0] entry;
@@ -176,7 +254,9 @@ package mps_model;
       frame_record frame;
       if (marker_active && marker_held) return 0;
       frame = new();
-      frame.counts = counts;
+      // Copied word by word, because Verilator writes a whole-array copy out
+      // as one statement for each of the 8,192 words.
+      foreach (counts[m, b]) frame.counts[m][b] = counts[m][b];
       frame.frame_number = frame_number;
       frame.phase = phase;
       frame.marker_cycle = cycle;

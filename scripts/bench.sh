@@ -24,6 +24,8 @@ runs=(
   "+test=binning"
   "+test=saturation"
   "+test=control"
+  "+test=credit"
+  "+test=allocator"
 )
 
 # run only the named tests, if any are given

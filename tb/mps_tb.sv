@@ -1,6 +1,23 @@
 `timescale 1ns/1ps
 
 // Self-checking testbench of mps_top, one test for each +test= run
+
+// xorshift32, so runs repeat exactly whatever the simulator's own seed
+class random_source;
+  int unsigned state = 32'h2545_f491;
+
+  function int unsigned word();
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  function int below(int limit);
+    return int'(word() % $unsigned(limit));
+  endfunction
+endclass
+
 module mps_tb;
 
   import mps_model::*;
@@ -101,18 +118,16 @@ module mps_tb;
   int error_count = 0;
   int print_limit = 40;
 
-  // xorshift32, so runs repeat exactly whatever the simulator's own seed
-  int unsigned random_state = 32'h2545_f491;
+  // Held in a class, whose methods Verilator keeps as functions instead of
+  // copying them into every caller.
+  random_source generator = new();
 
   function automatic int unsigned random_word();
-    random_state = random_state ^ (random_state << 13);
-    random_state = random_state ^ (random_state >> 17);
-    random_state = random_state ^ (random_state << 5);
-    return random_state;
+    return generator.word();
   endfunction
 
   function automatic int random_below(int limit);
-    return int'(random_word() % $unsigned(limit));
+    return generator.below(limit);
   endfunction
 
   function automatic void fail(string message);
@@ -140,7 +155,11 @@ module mps_tb;
   int stall_at_beat [BEATS];
   int stall_left = 0;
 
-  // AXI4-Lite master
+  // AXI4-Lite master, which can offer a read with a write
+  bit pair_request = 0;
+  bit pair_pending = 0;
+  logic [15:0] pair_address = '0;
+  logic [1:0] pair_response = '0;
   bit axi_request = 0;
   bit axi_request_write = 0;
   logic [15:0] axi_request_address = '0;
@@ -173,7 +192,6 @@ module mps_tb;
   // Monitor state
 
   bit checks_on = 0;
-  longint clearing_until = 0;
   logic [7:0] lane_fire = '0;
   bit axi_edge = 0;
   bit aw_fire = 0;
@@ -200,7 +218,6 @@ module mps_tb;
   int frame_errors = 0;
   longint first_beat_cycle = 0;
   longint core_release_cycle = 0;
-  longint core_assert_cycle = 0;
   longint last_beat_cycle = 0;
   longint last_marker_cycle = 0;
   longint transfer_cycle [LANES];
@@ -211,6 +228,26 @@ module mps_tb;
   int frames_checked = 0;
   int unsigned got [MACRO_PIXELS][BINS];
   int release_phase_count [3][2];
+
+  // exact timing checks
+  longint lanes_open_cycle = 0;
+  bit marker_waiting = 0;
+  longint marker_waiting_cycle = 0;
+  bit marker_since_open = 0;
+  longint last_transfer_cycle = 0;
+  bit first_valid_seen = 0;
+  longint reopen_cycle = -1;
+  bit marker_near_reopen = 0;
+  bit timed_lane [LANES];
+  longint timed_transfer [LANES];
+  longint axil_release_cycle = 0;
+  longint first_core_assert = -1;
+  longint first_axil_assert = -1;
+  bit busy_at_axil_assert = 0;
+  longint aw_edge = -1;
+  longint w_edge = -1;
+  longint ar_edge = -1;
+  bit port_checks_on = 0;
 
   // ------------------------------------------------------------------
   // Clock and the per-cycle loop. Outputs are sampled at the falling edge,
@@ -233,7 +270,12 @@ module mps_tb;
       pixel_span[i] = 1;
       divert_on[i] = 0;
       divert_pixel[i] = 0;
+      timed_lane[i] = 0;
+      timed_transfer[i] = 0;
+      transfer_cycle[i] = 0;
     end
+    foreach (probe_loaded[l, p]) probe_loaded[l][p] = 0;
+    foreach (second_slot_late[p, l, h, c]) second_slot_late[p][l][h][c] = 0;
     foreach (stall_at_beat[b]) stall_at_beat[b] = 0;
     foreach (special_mp[m]) special_mp[m] = 0;
     foreach (got[m, b]) got[m][b] = 0;
@@ -277,13 +319,43 @@ module mps_tb;
     end
     check_phase();
     check_stream();
+
+    // The model takes a marker one sample late, after the stream check,
+    // because a marker at the edge before the last beat's edge is held.
+    if (marker_waiting) begin
+      marker_waiting = 0;
+      take_marker(marker_waiting_cycle);
+    end
     check_lanes();
-    if (lane_frame_end && rst_n) begin
-      markers_seen++;
-      last_marker_cycle = cycle;
-      if (!model.marker(cycle)) markers_dropped++;
+    if (lane_frame_end && rst_n && cycle >= core_release_cycle + 2) begin
+      marker_waiting = 1;
+      marker_waiting_cycle = cycle;
+      marker_since_open = 1;
+      marker_near_reopen = 1;
     end
     check_axi();
+    check_port();
+  endfunction
+
+  // Drain start and first beat: DRAIN_DELAY and the idle wait count from
+  // the marker's edge, or from the edge before the last beat for a marker
+  // that was held. The block must be empty by then, which we know only when
+  // the lanes have been quiet for long.
+  function automatic void take_marker(longint marker_cycle);
+    int wait_cycles;
+    markers_seen++;
+    last_marker_cycle = marker_cycle;
+    if (!model.marker(marker_cycle)) begin
+      markers_dropped++;
+      return;
+    end
+    wait_cycles = int'(model.drain_delay) > DRAIN_MIN_WAIT ? int'(model.drain_delay) : DRAIN_MIN_WAIT;
+    if (model.pending.size() == 1 && (marker_cycle - last_transfer_cycle > 600 || last_transfer_cycle < core_release_cycle)) begin
+      // a marker in the clearing waits for its end
+      model.pending[$].first_beat_due = marker_cycle + 1 + wait_cycles;
+      if (model.pending[$].first_beat_due < lanes_open_cycle) model.pending[$].first_beat_due = lanes_open_cycle;
+      model.pending[$].first_beat_due += FIRST_BEAT;
+    end
   endfunction
 
   // The divider stops only while both resets are asserted
@@ -318,6 +390,14 @@ module mps_tb;
       stray_reported = 1;
       return;
     end
+    if (!first_valid_seen) begin
+      first_valid_seen = 1;
+      if (model.pending[0].first_beat_due >= 0 && cycle != model.pending[0].first_beat_due) begin
+        fail($sformatf("frame %0d: first beat offered at cycle %0d, expected %0d (marker at %0d)",
+                       model.pending[0].frame_number, cycle, model.pending[0].first_beat_due,
+                       model.pending[0].marker_cycle));
+      end
+    end
     if (m_axis_tready) take_beat();
   endfunction
 
@@ -326,6 +406,7 @@ module mps_tb;
     int macro_pixel;
     int bin;
     int value;
+    int wait_cycles;
     frame = model.pending[0];
     if (beat_index == 0) begin
       first_beat_cycle = cycle;
@@ -367,6 +448,13 @@ module mps_tb;
       if (rewrite_check_on) check_rewrite_counts();
       model.drain_ended();
       beat_index = 0;
+      first_valid_seen = 0;
+      reopen_cycle = cycle + 2;
+      marker_near_reopen = marker_waiting;
+      if (model.pending.size() > 0) begin
+        wait_cycles = int'(model.drain_delay) > DRAIN_MIN_WAIT ? int'(model.drain_delay) : DRAIN_MIN_WAIT;
+        model.pending[0].first_beat_due = cycle + wait_cycles + FIRST_BEAT;
+      end
     end
   endfunction
 
@@ -374,11 +462,20 @@ module mps_tb;
     bit closed;
     int pixel;
     int time_value;
-    closed = !rst_n || cycle < clearing_until || model.marker_active;
+    closed = !rst_n || cycle < lanes_open_cycle || model.marker_active;
     if (closed && lane_ready != 0) begin
       fail($sformatf("lane_ready 0x%02h while the lanes must be closed (reset %0d, clearing %0d, frame end %0d)",
-                     lane_ready, !rst_n, cycle < clearing_until, model.marker_active));
+                     lane_ready, !rst_n, cycle < lanes_open_cycle, model.marker_active));
     end
+
+    // the edges at which the lanes open again, after clearing and after a drain
+    if (rst_n && cycle == lanes_open_cycle && !marker_since_open && lane_ready != 8'hff) begin
+      fail($sformatf("lane_ready 0x%02h at the end of clearing, expected 0xff", lane_ready));
+    end
+    if (rst_n && cycle == reopen_cycle && !marker_near_reopen && !model.marker_active && lane_ready != 8'hff) begin
+      fail($sformatf("lane_ready 0x%02h in the second cycle after a drain ended, expected 0xff", lane_ready));
+    end
+
     lane_fire = rst_n ? (lane_valid & lane_ready) : 8'h00;
     for (int lane = 0; lane < LANES; lane++) begin
       if (!lane_fire[lane]) continue;
@@ -386,7 +483,14 @@ module mps_tb;
       time_value = int'(lane_time[12 * lane +: 12]);
       accepted_total++;
       transfer_cycle[lane] = cycle;
-      if (divert_on[lane] && pixel == divert_pixel[lane]) begin
+      last_transfer_cycle = cycle;
+      if (timed_lane[lane]) begin
+        // a timed probe counts its own events
+        timed_lane[lane] = 0;
+        if (cycle != timed_transfer[lane]) begin
+          fail($sformatf("lane %0d: timed event transferred at cycle %0d, expected %0d", lane, cycle, timed_transfer[lane]));
+        end
+      end else if (divert_on[lane] && pixel == divert_pixel[lane]) begin
         record_diverted(lane, time_value);
       end else begin
         model.add_event(lane, pixel, time_value);
@@ -395,7 +499,6 @@ module mps_tb;
   endfunction
 
   function automatic void check_axi();
-    bit core_closed;
     if (!axil_rst_n) begin
       if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid) begin
         fail("AXI4-Lite ready or valid output high during axil_rst_n");
@@ -416,12 +519,6 @@ module mps_tb;
       b_fire = 0;
       r_fire = 0;
       return;
-    end
-
-    core_closed = !rst_n || cycle < clearing_until;
-    if (core_closed && (s_axil_awready || s_axil_arready)) begin
-      fail($sformatf("AWREADY %0d ARREADY %0d while the core is in reset or clearing (%0d cycles after rst_n fell, rst_n %0d)",
-                     s_axil_awready, s_axil_arready, cycle - core_assert_cycle, rst_n));
     end
 
     // answers only to an outstanding access, and held until taken
@@ -445,6 +542,9 @@ module mps_tb;
     aw_fire = s_axil_awvalid && s_axil_awready;
     w_fire = s_axil_wvalid && s_axil_wready;
     ar_fire = s_axil_arvalid && s_axil_arready;
+    if (aw_fire) aw_edge = cycle + 1;
+    if (w_fire) w_edge = cycle + 1;
+    if (ar_fire) ar_edge = cycle + 1;
     b_fire = s_axil_bvalid && s_axil_bready && axi_busy && axi_write && aw_done && w_done;
     r_fire = s_axil_rvalid && s_axil_rready && axi_busy && !axi_write && ar_done;
     if (b_fire || r_fire) answer_cycle = cycle;
@@ -455,6 +555,266 @@ module mps_tb;
     sampled_bresp = s_axil_bresp;
     sampled_rresp = s_axil_rresp;
     sampled_rdata = s_axil_rdata;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // AXI4-Lite port model. Every ready and valid output is predicted for
+  // each axil_clk edge from the slave's handshake rules, the core side's
+  // answer times and both reset sequences, and compared in every cycle.
+
+  typedef enum int {CORE_IDLE, CORE_PART, CORE_LOADED, CORE_ANSWER} core_state_t;
+
+  bit port_core_sync [2] = '{0, 0};
+  bit port_axil_sync [2] = '{0, 0};
+  bit port_core_seen [2] = '{1, 1};
+  bit port_axil_seen [2] = '{1, 1};
+  bit port_axil_flush = 1;
+  bit port_core_flush [2] = '{1, 1};
+  bit port_awready = 0;
+  bit port_wready = 0;
+  bit port_arready = 0;
+  bit port_bvalid = 0;
+  bit port_rvalid = 0;
+  bit port_aw_held = 0;
+  bit port_w_held = 0;
+  bit port_ar_held = 0;
+  bit port_strobe_ok = 0;
+  bit port_write_error = 0;
+  bit port_read_error = 0;
+  bit port_request = 0;
+  bit port_request_write = 0;
+  bit port_request_tag = 0;
+  logic [13:0] port_write_address = '0;
+  logic [13:0] port_read_address = '0;
+  bit port_running = 0;
+  core_state_t port_state = CORE_IDLE;
+  bit port_access_tag = 0;
+  int port_part_left = 0;
+  bit port_answer_valid = 0;
+  bit port_answer_tag = 0;
+  bit port_answer_error = 0;
+  bit port_core_ready = 0;
+  longint port_clearing_end = 0;
+
+  // both resets held long enough for every flush, as at the end of bring-up
+  function automatic void port_model_reset();
+    port_core_sync = '{0, 0};
+    port_axil_sync = '{0, 0};
+    port_core_seen = '{1, 1};
+    port_axil_seen = '{1, 1};
+    port_axil_flush = 1;
+    port_core_flush = '{1, 1};
+    {port_awready, port_wready, port_arready, port_bvalid, port_rvalid} = '0;
+    {port_aw_held, port_w_held, port_ar_held, port_strobe_ok, port_write_error, port_read_error} = '0;
+    {port_request, port_request_write, port_request_tag} = '0;
+    port_write_address = '0;
+    port_read_address = '0;
+    port_running = 0;
+    port_state = CORE_IDLE;
+    port_access_tag = 0;
+    port_part_left = 0;
+    {port_answer_valid, port_answer_tag, port_answer_error, port_core_ready} = '0;
+  endfunction
+
+  // Called at every sample: asynchronous clears, the comparison, then the
+  // state after the coming edge.
+  function automatic void check_port();
+    bit core_reset_n;
+    bit axil_reset_n;
+    bit core_reset_seen;
+    bit axil_reset_seen;
+    bit core_reset_flush;
+    bit aw_fire_now;
+    bit w_fire_now;
+    bit ar_fire_now;
+    bit core_blocked;
+    bit can_start;
+    bit write_go;
+    bit read_go;
+    bit write_refused;
+    bit read_refused;
+    bit launch;
+    bit answer_take;
+    bit answer_abort;
+    bit request_done;
+    bit write_answer;
+    bit read_answer;
+    bit answer_slverr;
+    bit aw_next;
+    bit w_next;
+    bit ar_next;
+    bit request_next;
+    bit bvalid_next;
+    bit rvalid_next;
+    bit idle_next;
+    bit open_next;
+    logic [13:0] address;
+    bit is_local;
+    bit is_group;
+    bit is_map;
+    bit start;
+    bit start_part;
+    bit start_local;
+    bit part_done;
+    core_state_t state_next;
+    bit clearing;
+    bit axil_edge_next;
+    bit flush_before;
+    bit answer_tag_before;
+
+    // asynchronous assertion
+    if (!rst_n) begin
+      port_core_sync = '{0, 0};
+      port_running = 0;
+      port_state = CORE_IDLE;
+      port_access_tag = 0;
+    end
+    if (!axil_rst_n) begin
+      port_axil_sync = '{0, 0};
+      {port_wready, port_bvalid, port_rvalid, port_aw_held, port_w_held, port_ar_held} = '0;
+      {port_strobe_ok, port_write_error, port_read_error} = '0;
+    end
+    core_reset_n = port_core_sync[1];
+    axil_reset_n = port_axil_sync[1];
+    if (!core_reset_n || !axil_reset_n) begin
+      port_awready = 0;
+      port_arready = 0;
+    end
+
+    if (port_checks_on) begin
+      if (s_axil_awready !== port_awready || s_axil_wready !== port_wready || s_axil_arready !== port_arready
+          || s_axil_bvalid !== port_bvalid || s_axil_rvalid !== port_rvalid
+          || (port_bvalid && s_axil_bresp !== {port_write_error, 1'b0})
+          || (port_rvalid && s_axil_rresp !== {port_read_error, 1'b0})) begin
+        fail($sformatf("AXI4-Lite port: AW/W/AR ready %b%b%b B/R valid %b%b resp %b/%b, expected %b%b%b %b%b %b/%b",
+                             s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid,
+                             s_axil_bresp, s_axil_rresp, port_awready, port_wready, port_arready, port_bvalid, port_rvalid,
+                             {port_write_error, 1'b0}, {port_read_error, 1'b0}));
+      end
+    end
+
+    // levels that cross between the clocks
+    core_reset_seen = port_core_seen[1];
+    axil_reset_seen = port_axil_seen[1];
+    core_reset_flush = port_core_flush[1];
+    clearing = !rst_n || cycle < port_clearing_end;
+
+    // AXI4-Lite side, for the coming edge
+    aw_fire_now = s_axil_awvalid && port_awready;
+    w_fire_now = s_axil_wvalid && port_wready;
+    ar_fire_now = s_axil_arvalid && port_arready;
+    core_blocked = core_reset_seen || !port_core_ready;
+    can_start = !port_request && !port_bvalid && !port_rvalid;
+    write_go = can_start && port_aw_held && port_w_held;
+    read_go = can_start && port_ar_held && !port_aw_held && !port_w_held;
+    write_refused = write_go && (!port_strobe_ok || core_blocked);
+    read_refused = read_go && core_blocked;
+    launch = (write_go || read_go) && !write_refused && !read_refused;
+    answer_take = port_request && !core_reset_seen && port_answer_valid && port_answer_tag == port_request_tag;
+    answer_abort = port_request && !answer_take && core_blocked;
+    request_done = answer_take || answer_abort;
+    write_answer = (request_done && port_request_write) || write_refused;
+    read_answer = (request_done && !port_request_write) || read_refused;
+    answer_slverr = answer_abort || write_refused || read_refused || port_answer_error;
+    aw_next = (port_aw_held || aw_fire_now) && !write_answer;
+    w_next = (port_w_held || w_fire_now) && !write_answer;
+    ar_next = (port_ar_held || ar_fire_now) && !read_answer;
+    request_next = launch || (port_request && !request_done);
+    bvalid_next = write_answer || (port_bvalid && !s_axil_bready);
+    rvalid_next = read_answer || (port_rvalid && !s_axil_rready);
+    idle_next = !aw_next && !w_next && !ar_next && !request_next && !bvalid_next && !rvalid_next;
+    open_next = idle_next && !core_blocked;
+
+    // core side, for the coming edge
+    address = port_request_write ? port_write_address : port_read_address;
+    is_local = address[13:3] == '0 && address[2:0] <= 3'd4;
+    is_group = address[13:6] == 8'h10;
+    is_map = address[13:12] == 2'b01;
+    start = port_running && port_state == CORE_IDLE && port_request && !axil_reset_seen;
+    start_part = start && (is_group || is_map);
+    start_local = start && !is_group && !is_map;
+    part_done = port_state == CORE_PART && port_part_left == 0;
+    state_next = port_state;
+    case (port_state)
+      CORE_IDLE: if (start_part) state_next = CORE_PART; else if (start_local) state_next = CORE_LOADED;
+      CORE_PART: if (part_done) state_next = CORE_LOADED;
+      CORE_LOADED: state_next = axil_reset_seen ? CORE_IDLE : CORE_ANSWER;
+      default: if (!port_request || axil_reset_seen) state_next = CORE_IDLE;
+    endcase
+
+    axil_edge_next = axil_phase;
+    flush_before = port_axil_flush;
+    answer_tag_before = port_answer_tag;
+
+    // the coming clk edge
+    if (core_reset_flush) begin
+      {port_answer_valid, port_answer_tag, port_answer_error, port_core_ready} = '0;
+    end else begin
+      if (start_local) begin
+        port_answer_tag = port_request_tag;
+        port_answer_error = !is_local;
+      end
+      if (part_done) begin
+        port_answer_tag = port_access_tag;
+        port_answer_error = 0;
+      end
+      if (port_state == CORE_LOADED) port_answer_valid = !axil_reset_seen;
+      if (port_state == CORE_ANSWER && state_next == CORE_IDLE) port_answer_valid = 0;
+      port_core_ready = port_running && !clearing && !axil_reset_seen && (state_next == CORE_IDLE || port_request);
+    end
+    if (core_reset_n) begin
+      if (start) port_access_tag = port_request_tag;
+      if (start_part) port_part_left = is_map && !port_request_write ? 4 : 2;
+      else if (port_state == CORE_PART && port_part_left > 0) port_part_left--;
+      port_state = state_next;
+      port_running = 1;
+    end
+    // two-stage shifts, the later stage first
+    port_core_flush[1] = port_core_flush[0];
+    port_core_flush[0] = core_reset_seen;
+    port_axil_flush = axil_reset_seen;
+    port_core_seen[1] = port_core_seen[0];
+    port_core_seen[0] = !core_reset_n;
+    port_axil_seen[1] = port_axil_seen[0];
+    port_axil_seen[0] = !axil_reset_n;
+    port_core_sync[1] = rst_n && port_core_sync[0];
+    port_core_sync[0] = rst_n;
+
+    // the coming axil_clk edge
+    if (axil_edge_next) begin
+      if (core_reset_n && axil_reset_n) begin
+        port_awready = !aw_next && !core_blocked && (w_next || idle_next);
+        port_arready = !ar_next && open_next;
+      end
+      if (axil_reset_n) begin
+        port_wready = !w_next && (aw_next || open_next);
+        port_bvalid = bvalid_next;
+        port_rvalid = rvalid_next;
+        port_aw_held = aw_next;
+        port_w_held = w_next;
+        port_ar_held = ar_next;
+        if (w_fire_now) port_strobe_ok = s_axil_wstrb == 4'hf;
+        if (write_answer) port_write_error = answer_slverr;
+        if (read_answer) port_read_error = answer_slverr;
+      end
+      if (flush_before) begin
+        port_request = 0;
+        port_request_write = 0;
+        port_request_tag = 0;
+        port_write_address = '0;
+        port_read_address = '0;
+      end else begin
+        if (!port_request && !launch) begin
+          port_request_write = aw_next || w_next;
+          port_request_tag = !answer_tag_before;
+        end
+        port_request = request_next;
+        if (aw_fire_now) port_write_address = s_axil_awaddr[15:2];
+        if (ar_fire_now) port_read_address = s_axil_araddr[15:2];
+      end
+      port_axil_sync[1] = axil_rst_n && port_axil_sync[0];
+      port_axil_sync[0] = axil_rst_n;
+    end
   endfunction
 
   // ------------------------------------------------------------------
@@ -537,7 +897,12 @@ module mps_tb;
 
   // The master moves only just after an axil_clk edge, found from axil_phase
   function automatic void drive_axi();
-    if (axi_edge && (b_fire || r_fire)) begin
+    if (axi_edge && b_fire && pair_pending) begin
+      // the write of a pair is answered first, then its read
+      pair_pending = 0;
+      pair_response = sampled_bresp;
+      axi_write = 0;
+    end else if (axi_edge && (b_fire || r_fire)) begin
       axi_busy = 0;
       axi_answer = ANSWER_TAKEN;
       axi_response = b_fire ? sampled_bresp : sampled_rresp;
@@ -551,6 +916,7 @@ module mps_tb;
       s_axil_rready = 1'b0;
       if (axi_busy) begin
         axi_busy = 0;
+        pair_pending = 0;
         axi_answer = ANSWER_ABORTED;
       end
       return;
@@ -595,6 +961,9 @@ module mps_tb;
       aw_done = 0;
       w_done = 0;
       ar_done = 0;
+      aw_edge = -1;
+      w_edge = -1;
+      ar_edge = -1;
       axi_accept_cycle = -1;
       if (axi_write) begin
         aw_hold = 0;
@@ -613,6 +982,12 @@ module mps_tb;
         s_axil_wvalid = w_hold == 0;
         if (aw_hold > 0) aw_hold--;
         if (w_hold > 0) w_hold--;
+        pair_pending = pair_request;
+        if (pair_request) begin
+          s_axil_araddr = pair_address;
+          s_axil_arvalid = 1'b1;
+        end
+        pair_request = 0;
       end else begin
         s_axil_araddr = axi_request_address;
         s_axil_arvalid = 1'b1;
@@ -621,9 +996,275 @@ module mps_tb;
   endfunction
 
   // ------------------------------------------------------------------
-  // Register access
+  // Services. Verilator inlines every task into its caller, and one copy of
+  // a long task at each call site made the test process too large for the
+  // C++ compiler. The register accesses, resets, traffic waits and frame
+  // ends therefore run in a service process, and the tests hand them over
+  // and wait for them to finish, all within the same time step.
+
+  typedef enum int {
+    OP_AXI_START, OP_AXI_WAIT, OP_REG_WRITE, OP_REG_READ, OP_REG_CHECK, OP_STATUS_CHECK,
+    OP_TIMED_WRITE, OP_WRITE_WITH_READ, OP_ANSWER_TIME_CHECK, OP_ACCESS_LENGTH,
+    OP_BRING_UP, OP_WAIT_LANES_OPEN, OP_PULSE_RESET,
+    OP_STOP_TRAFFIC, OP_SEND_MARKER, OP_WAIT_DRAINED, OP_END_FRAME, OP_WAIT_SCRIPTED
+  } operation_t;
+
+  // request and results
+  operation_t operation = OP_AXI_START;
+  int unsigned operations_asked = 0;
+  int unsigned operations_done = 0;
+  bit operation_write = 0;
+  bit operation_stagger = 0;
+  logic [15:0] operation_address = '0;
+  logic [15:0] operation_read_address = '0;
+  logic [31:0] operation_data = '0;
+  logic [31:0] operation_mask = '0;
+  logic [3:0] operation_strobe = '0;
+  longint operation_edge = 0;
+  longint operation_marker_edge = 0;
+  int operation_count = 0;
+  string operation_text = "";
+  int result_answer = ANSWER_NONE;
+  logic [1:0] result_response = '0;
+  logic [31:0] result_data = '0;
+  int result_length = 0;
+
+  initial begin
+    forever begin
+      wait (operations_done != operations_asked);
+      case (operation)
+        OP_AXI_START: serve_axi_start(operation_write, operation_address, operation_data, operation_strobe);
+        OP_AXI_WAIT: serve_axi_wait(result_answer, result_response, result_data);
+        OP_REG_WRITE: serve_reg_write(operation_address, operation_data, operation_strobe);
+        OP_REG_READ: serve_reg_read(operation_address, result_data, result_response);
+        OP_REG_CHECK: serve_reg_check(operation_address);
+        OP_STATUS_CHECK: serve_status_check(operation_mask, operation_data, operation_text);
+        OP_TIMED_WRITE: serve_timed_write(operation_address, operation_data, operation_edge, operation_marker_edge);
+        OP_WRITE_WITH_READ: serve_write_with_read(operation_address, operation_data, operation_read_address);
+        OP_ANSWER_TIME_CHECK: serve_answer_time_check(operation_write, operation_address, operation_count);
+        OP_ACCESS_LENGTH: serve_access_length(operation_write, operation_address, result_length);
+        OP_BRING_UP: serve_bring_up();
+        OP_WAIT_LANES_OPEN: serve_wait_lanes_open();
+        OP_PULSE_RESET: serve_pulse_reset(operation_count, operation_stagger);
+        OP_STOP_TRAFFIC: serve_stop_traffic(operation_count);
+        OP_SEND_MARKER: serve_send_marker();
+        OP_WAIT_DRAINED: serve_wait_drained(operation_count);
+        OP_END_FRAME: serve_end_frame();
+        default: serve_wait_scripted(operation_count);
+      endcase
+      operations_done++;
+    end
+  end
+
+  task automatic perform(operation_t requested);
+    operation = requested;
+    operations_asked++;
+    wait (operations_done == operations_asked);
+  endtask
 
   task automatic axi_start(bit write, logic [15:0] address, logic [31:0] data, logic [3:0] strobe);
+    operation_write = write;
+    operation_address = address;
+    operation_data = data;
+    operation_strobe = strobe;
+    perform(OP_AXI_START);
+  endtask
+
+  task automatic axi_wait(output int answer, output logic [1:0] response, output logic [31:0] data);
+    perform(OP_AXI_WAIT);
+    answer = result_answer;
+    response = result_response;
+    data = result_data;
+  endtask
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe = 4'hf);
+    operation_address = address;
+    operation_data = data;
+    operation_strobe = strobe;
+    perform(OP_REG_WRITE);
+  endtask
+
+  task automatic reg_read(logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+    operation_address = address;
+    perform(OP_REG_READ);
+    data = result_data;
+    response = result_response;
+  endtask
+
+  task automatic reg_check(logic [15:0] address);
+    operation_address = address;
+    perform(OP_REG_CHECK);
+  endtask
+
+  task automatic status_check(logic [31:0] mask, logic [31:0] expected, string when);
+    operation_mask = mask;
+    operation_data = expected;
+    operation_text = when;
+    perform(OP_STATUS_CHECK);
+  endtask
+
+  task automatic timed_write(logic [15:0] address, logic [31:0] data, longint beat_edge, longint marker_edge = -1);
+    operation_address = address;
+    operation_data = data;
+    operation_edge = beat_edge;
+    operation_marker_edge = marker_edge;
+    perform(OP_TIMED_WRITE);
+  endtask
+
+  task automatic write_with_read(logic [15:0] address, logic [31:0] data, logic [15:0] read_address);
+    operation_address = address;
+    operation_data = data;
+    operation_read_address = read_address;
+    perform(OP_WRITE_WITH_READ);
+  endtask
+
+  task automatic answer_time_check(bit write, logic [15:0] address, int expected);
+    operation_write = write;
+    operation_address = address;
+    operation_count = expected;
+    perform(OP_ANSWER_TIME_CHECK);
+  endtask
+
+  task automatic access_length(bit write, logic [15:0] address, output int length);
+    operation_write = write;
+    operation_address = address;
+    perform(OP_ACCESS_LENGTH);
+    length = result_length;
+  endtask
+
+  task automatic bring_up();
+    perform(OP_BRING_UP);
+  endtask
+
+  task automatic wait_lanes_open();
+    perform(OP_WAIT_LANES_OPEN);
+  endtask
+
+  task automatic pulse_reset(int kind, bit stagger = 0);
+    operation_count = kind;
+    operation_stagger = stagger;
+    perform(OP_PULSE_RESET);
+  endtask
+
+  task automatic stop_traffic(int settle = 40);
+    operation_count = settle;
+    perform(OP_STOP_TRAFFIC);
+  endtask
+
+  task automatic send_marker();
+    perform(OP_SEND_MARKER);
+  endtask
+
+  task automatic wait_drained(int limit = 40000);
+    operation_count = limit;
+    perform(OP_WAIT_DRAINED);
+  endtask
+
+  task automatic end_frame();
+    perform(OP_END_FRAME);
+  endtask
+
+  task automatic wait_scripted(int lane);
+    operation_count = lane;
+    perform(OP_WAIT_SCRIPTED);
+  endtask
+
+  // Reset sweeps, allocator probes and credit bursts call the services
+  // above, so they run in a second process of their own.
+
+  typedef enum int {
+    SCENARIO_SWEEP_RESETS, SCENARIO_RUN_PROBE, SCENARIO_CREDIT_BACKLOG, SCENARIO_CREDIT_BURSTS,
+    SCENARIO_CREDIT_EDGE_BURSTS
+  } scenario_t;
+
+  scenario_t scenario = SCENARIO_SWEEP_RESETS;
+  int unsigned scenarios_asked = 0;
+  int unsigned scenarios_done = 0;
+  int scenario_kind = 0;
+  int scenario_target = 0;
+  int scenario_lane = 0;
+  int scenario_partition = 0;
+  int scenario_bank = 0;
+  int scenario_count = 0;
+  int scenario_streams[$];
+  int scenario_lanes[$];
+  int scenario_pixels[$];
+  int scenario_rotation = 0;
+  int scenario_raced_stream = 0;
+  int scenario_marker_edge = 0;
+  longint result_empty_edge = 0;
+  bit result_late = 0;
+  longint result_start = 0;
+
+  initial begin
+    forever begin
+      wait (scenarios_done != scenarios_asked);
+      case (scenario)
+        SCENARIO_SWEEP_RESETS: serve_sweep_resets(scenario_kind, scenario_target, scenario_lane);
+        SCENARIO_RUN_PROBE: serve_run_probe(scenario_lanes, scenario_pixels, scenario_rotation, scenario_raced_stream,
+                                            scenario_marker_edge, result_empty_edge, result_late, result_start);
+        SCENARIO_CREDIT_BACKLOG: serve_credit_backlog(scenario_partition, scenario_bank, scenario_streams, scenario_count);
+        SCENARIO_CREDIT_BURSTS: serve_credit_bursts(scenario_partition, scenario_bank, scenario_streams, scenario_count);
+        default: serve_credit_edge_bursts(scenario_partition, scenario_bank, scenario_streams, scenario_count);
+      endcase
+      scenarios_done++;
+    end
+  end
+
+  task automatic play(scenario_t requested);
+    scenario = requested;
+    scenarios_asked++;
+    wait (scenarios_done == scenarios_asked);
+  endtask
+
+  task automatic sweep_resets(int kind, int target, int lane);
+    scenario_kind = kind;
+    scenario_target = target;
+    scenario_lane = lane;
+    play(SCENARIO_SWEEP_RESETS);
+  endtask
+
+  task automatic run_probe(int lanes[$], int pixels[$], int rotation, int raced_stream, int marker_edge,
+                           output longint empty_edge, output bit late, output longint start);
+    scenario_lanes = lanes;
+    scenario_pixels = pixels;
+    scenario_rotation = rotation;
+    scenario_raced_stream = raced_stream;
+    scenario_marker_edge = marker_edge;
+    play(SCENARIO_RUN_PROBE);
+    empty_edge = result_empty_edge;
+    late = result_late;
+    start = result_start;
+  endtask
+
+  task automatic credit_backlog(int partition, int bank, int streams[$], int cycles);
+    scenario_partition = partition;
+    scenario_bank = bank;
+    scenario_streams = streams;
+    scenario_count = cycles;
+    play(SCENARIO_CREDIT_BACKLOG);
+  endtask
+
+  task automatic credit_bursts(int partition, int bank, int streams[$], int bursts);
+    scenario_partition = partition;
+    scenario_bank = bank;
+    scenario_streams = streams;
+    scenario_count = bursts;
+    play(SCENARIO_CREDIT_BURSTS);
+  endtask
+
+  task automatic credit_edge_bursts(int partition, int bank, int streams[$], int bursts);
+    scenario_partition = partition;
+    scenario_bank = bank;
+    scenario_streams = streams;
+    scenario_count = bursts;
+    play(SCENARIO_CREDIT_EDGE_BURSTS);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register access
+
+  task automatic serve_axi_start(bit write, logic [15:0] address, logic [31:0] data, logic [3:0] strobe);
     longint start;
     start = cycle;
     while (axi_request || axi_busy) begin
@@ -641,7 +1282,7 @@ module mps_tb;
     axi_request = 1;
   endtask
 
-  task automatic axi_wait(output int answer, output logic [1:0] response, output logic [31:0] data);
+  task automatic serve_axi_wait(output int answer, output logic [1:0] response, output logic [31:0] data);
     longint start;
     start = cycle;
     while (axi_request || axi_busy) begin
@@ -656,13 +1297,13 @@ module mps_tb;
     data = axi_read_data;
   endtask
 
-  task automatic reg_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe = 4'hf);
+  task automatic serve_reg_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe = 4'hf);
     int answer;
     logic [1:0] response;
     logic [31:0] unused;
     logic [1:0] expected;
-    axi_start(1, address, data, strobe);
-    axi_wait(answer, response, unused);
+    serve_axi_start(1, address, data, strobe);
+    serve_axi_wait(answer, response, unused);
     if (answer != ANSWER_TAKEN) begin
       fail($sformatf("write 0x%04h got no answer", address));
       return;
@@ -674,20 +1315,20 @@ module mps_tb;
     end
   endtask
 
-  task automatic reg_read(logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+  task automatic serve_reg_read(logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
     int answer;
-    axi_start(0, address, '0, '0);
-    axi_wait(answer, response, data);
+    serve_axi_start(0, address, '0, '0);
+    serve_axi_wait(answer, response, data);
     if (answer != ANSWER_TAKEN) fail($sformatf("read 0x%04h got no answer", address));
   endtask
 
-  task automatic reg_check(logic [15:0] address);
+  task automatic serve_reg_check(logic [15:0] address);
     logic [31:0] data;
     logic [1:0] response;
     logic [31:0] expected_data;
     logic [1:0] expected_response;
     bit known;
-    reg_read(address, data, response);
+    serve_reg_read(address, data, response);
     expected_response = model.read_register(address, expected_data, known);
     if (response != expected_response) begin
       fail($sformatf("read 0x%04h: response %b, expected %b", address, response, expected_response));
@@ -698,16 +1339,111 @@ module mps_tb;
     end
   endtask
 
+  // Edge e is an axil_clk edge when an even number of edges lies between it
+  // and the last one. The tasks run just after an edge, and axi_edge tells
+  // whether that edge was one.
+  function automatic bit axil_edge_at(longint edge_number);
+    return axi_edge == ((edge_number - cycle) % 2 == 0);
+  endfunction
+
+  // A write whose address and data beats are both taken at the given edge.
+  // The master raises both valids just after the axil_clk edge before it.
+  task automatic serve_timed_write(logic [15:0] address, logic [31:0] data, longint beat_edge, longint marker_edge = -1);
+    int answer;
+    logic [1:0] response;
+    logic [31:0] unused;
+    logic [1:0] expected;
+    if (!axil_edge_at(beat_edge) || beat_edge - 2 < cycle || (marker_edge >= 0 && marker_edge - 1 < cycle)) begin
+      fail($sformatf("timed write at edge %0d cannot be placed at cycle %0d", beat_edge, cycle));
+      return;
+    end
+    while (cycle < beat_edge - 2) begin
+      if (cycle == marker_edge - 1) marker_request = 1;
+      step(1);
+    end
+    if (axi_request || axi_busy) fail("timed write: the master is busy");
+    axi_request_write = 1;
+    axi_request_address = address;
+    axi_request_data = data;
+    axi_request_strobe = 4'hf;
+    axi_answer = ANSWER_NONE;
+    axi_request = 1;
+    while (cycle < marker_edge - 1) step(1);
+    if (cycle == marker_edge - 1) marker_request = 1;
+    serve_axi_wait(answer, response, unused);
+    if (aw_edge != beat_edge || w_edge != beat_edge) begin
+      fail($sformatf("timed write 0x%04h: beats at edges %0d and %0d, wanted %0d", address, aw_edge, w_edge, beat_edge));
+    end
+    expected = model.write_register(address, data, 4'hf);
+    if (answer != ANSWER_TAKEN || response != expected) begin
+      fail($sformatf("timed write 0x%04h: answer %0d response %b", address, answer, response));
+    end
+  endtask
+
+  // One event on an idle lane, transferred at the given edge. The caller
+  // counts it in the model.
+  task automatic timed_event(int lane, int pixel, int time_value, longint transfer_edge);
+    if (transfer_edge - 1 <= cycle) fail("timed event placed too late");
+    timed_lane[lane] = 1;
+    timed_transfer[lane] = transfer_edge - 1;
+    script_after[lane] = transfer_edge - 1;
+    script_pixel[lane].push_back(pixel);
+    script_time[lane].push_back(time_value);
+  endtask
+
+  function automatic void count_word(logic [31:0] word, int time_value, bit phase);
+    logic [15:0] entry;
+    entry = phase ? word[31:16] : word[15:0];
+    model.add_destination(entry[7:0], time_value);
+    model.add_destination(entry[15:8], time_value);
+  endfunction
+
+  // the first axil_clk edge at least the given number of edges ahead
+  function automatic longint axil_edge_after(int edges);
+    longint edge_number;
+    edge_number = cycle + edges;
+    if (!axil_edge_at(edge_number)) edge_number++;
+    return edge_number;
+  endfunction
+
+  // A write and a read offered at the same edge. Both are taken, the write
+  // is carried out and answered first, and the read sees the written word.
+  task automatic serve_write_with_read(logic [15:0] address, logic [31:0] data, logic [15:0] read_address);
+    int answer;
+    logic [1:0] response;
+    logic [31:0] read_data;
+    logic [31:0] expected_data;
+    logic [1:0] expected;
+    bit known;
+    while (axi_request || axi_busy) step(1);
+    pair_request = 1;
+    pair_address = read_address;
+    serve_axi_start(1, address, data, 4'hf);
+    serve_axi_wait(answer, response, read_data);
+    expected = model.write_register(address, data, 4'hf);
+    if (answer != ANSWER_TAKEN || pair_response != expected) begin
+      fail($sformatf("write 0x%04h with a read: answer %0d, write response %b", address, answer, pair_response));
+    end
+    if (aw_edge != ar_edge || w_edge != ar_edge) begin
+      fail($sformatf("write and read not taken at one edge: %0d %0d %0d", aw_edge, w_edge, ar_edge));
+    end
+    expected = model.read_register(read_address, expected_data, known);
+    if (response != expected || (known && read_data != expected_data)) begin
+      fail($sformatf("read 0x%04h with a write: 0x%08h (%b), expected 0x%08h (%b)",
+                     read_address, read_data, response, expected_data, expected));
+    end
+  endtask
+
   // An undisturbed access with its answer after the stated number of axil_clk cycles
-  task automatic answer_time_check(bit write, logic [15:0] address, int expected);
+  task automatic serve_answer_time_check(bit write, logic [15:0] address, int expected);
     int answer;
     logic [1:0] response;
     logic [31:0] data;
     logic [31:0] value;
     bit known;
     void'(model.read_register(address, value, known));
-    axi_start(write, address, value, 4'hf);
-    axi_wait(answer, response, data);
+    serve_axi_start(write, address, value, 4'hf);
+    serve_axi_wait(answer, response, data);
     if (answer != ANSWER_TAKEN || response != RESP_OKAY) begin
       fail($sformatf("%s 0x%04h: answer %0d response %b", write ? "write" : "read", address, answer, response));
     end else if (answer_rise_cycle - request_beat_cycle != 2 * expected) begin
@@ -716,10 +1452,10 @@ module mps_tb;
     end
   endtask
 
-  task automatic status_check(logic [31:0] mask, logic [31:0] expected, string when);
+  task automatic serve_status_check(logic [31:0] mask, logic [31:0] expected, string when);
     logic [31:0] data;
     logic [1:0] response;
-    reg_read(ADDR_STATUS, data, response);
+    serve_reg_read(ADDR_STATUS, data, response);
     if (response != RESP_OKAY || (data & mask) != expected) begin
       fail($sformatf("STATUS %s: 0x%08h (response %b), expected 0x%08h under mask 0x%08h",
                      when, data, response, expected, mask));
@@ -731,25 +1467,36 @@ module mps_tb;
 
   task automatic core_reset_assert();
     rst_n = 1'b0;
-    core_assert_cycle = cycle;
     model.core_reset();
     beat_index = 0;
     stray_reported = 0;
+    first_valid_seen = 0;
+    marker_waiting = 0;
+    reopen_cycle = -1;
   endtask
 
+  // The lanes open, and the core side takes accesses again, a fixed number
+  // of edges after the release, when clearing and the idle wait are done.
   task automatic core_reset_release();
     release_phase_count[0][axil_phase]++;
     rst_n = 1'b1;
     core_release_cycle = cycle;
-    clearing_until = cycle + 512;
+    lanes_open_cycle = cycle + LANES_OPEN;
+    port_clearing_end = cycle + LANES_OPEN - 1;
+    marker_since_open = 0;
+  endtask
+
+  task automatic axil_reset_assert();
+    axil_rst_n = 1'b0;
   endtask
 
   task automatic axil_reset_release();
     release_phase_count[1][axil_phase]++;
     axil_rst_n = 1'b1;
+    axil_release_cycle = cycle;
   endtask
 
-  task automatic wait_lanes_open();
+  task automatic serve_wait_lanes_open();
     longint start;
     start = cycle;
     while (lane_ready != 8'hff) begin
@@ -766,7 +1513,7 @@ module mps_tb;
   // partitions are cleared by the spine's core reset, which may already start
   // low and then never falls, so test_mode is held high while the pins fall
   // to pass the edge straight to every clear, and dropped before the clock.
-  task automatic bring_up();
+  task automatic serve_bring_up();
     test_mode = 1'b1;
     #(period_ns * 0.05);
     rst_n = 1'b0;
@@ -777,9 +1524,11 @@ module mps_tb;
     $display("test %s, clock period %0.3f ns", test_name, period_ns);
     checks_on = 1;
     step(9);
+    port_model_reset();
+    port_checks_on = 1;
     core_reset_release();
     axil_reset_release();
-    wait_lanes_open();
+    serve_wait_lanes_open();
     $display("cycle %0d: out of reset, lanes open", cycle);
   endtask
 
@@ -794,7 +1543,7 @@ module mps_tb;
     end
   endtask
 
-  task automatic stop_traffic(int settle = 40);
+  task automatic serve_stop_traffic(int settle = 40);
     longint start;
     foreach (lane_rate[lane]) lane_rate[lane] = 0;
     start = cycle;
@@ -815,12 +1564,13 @@ module mps_tb;
     return 0;
   endfunction
 
-  task automatic send_marker();
+  // The model takes a marker at the second sample after it is driven
+  task automatic serve_send_marker();
     marker_request = 1;
-    step(1);
+    step(2);
   endtask
 
-  task automatic wait_drained(int limit = 40000);
+  task automatic serve_wait_drained(int limit = 40000);
     longint start;
     start = cycle;
     while (model.pending.size() > 0) begin
@@ -832,9 +1582,9 @@ module mps_tb;
     end
   endtask
 
-  task automatic end_frame();
-    send_marker();
-    wait_drained();
+  task automatic serve_end_frame();
+    serve_send_marker();
+    serve_wait_drained();
   endtask
 
   // Phase 0: i and i+32, phase 1 shifted by one, weight 2 each
@@ -968,6 +1718,75 @@ module mps_tb;
     stop_traffic();
     reg_check(ADDR_FRAME);
     reg_check(ADDR_CTRL);
+
+    phase_write_probes();
+    phase_at_drain_start();
+  endtask
+
+  // CTRL.PHASE applies to requests that leave the lookup register from
+  // A0 + 6 on, which are those of events transferred from A0 + 2 on.
+  task automatic phase_write_probes();
+    int lane;
+    int pixel;
+    int offset;
+    int time_value;
+    bit new_phase;
+    longint beat_edge;
+    logic [31:0] word;
+    reg_write(ADDR_CTRL, 32'h0);
+    for (int round = 0; round < 16; round++) begin
+      lane = random_below(LANES);
+      pixel = 480 + random_below(8);
+      word = map_word(destination(1, random_below(64)), destination(2, random_below(64)),
+                      destination(3, random_below(64)), destination(1, random_below(64)));
+      reg_write(map_address(lane, pixel), word);
+      offset = 1 + round % 2;
+      new_phase = !model.phase;
+      beat_edge = axil_edge_after(8);
+      time_value = random_below(4096);
+      timed_event(lane, pixel, time_value, beat_edge + offset);
+      count_word(word, time_value, offset + LOOKUP_EDGE + 2 >= PHASE_SEND_EDGE ? new_phase : !new_phase);
+      timed_write(ADDR_CTRL, {30'b0, new_phase, 1'b0}, beat_edge);
+      step(12);
+    end
+    end_frame();
+  endtask
+
+  // A CTRL write whose phase lands at A0 + 4, one edge before the drain
+  // start S, at S, or one edge after, with ALT_EN set. The frame keeps the
+  // phase that was in force before S, and the written phase wins over the
+  // toggle at S, so only a write that lands before S is toggled.
+  task automatic phase_at_drain_start();
+    longint marker_edge;
+    longint beat_edge;
+    bit written;
+    bit old_phase;
+    reg_write(ADDR_DRAIN_DELAY, 32'd16);
+    reg_write(ADDR_CTRL, 32'h1);
+    step(60);
+    for (int delta = -1; delta <= 1; delta++) begin
+      for (int k = 0; k < 2; k++) begin
+        written = random_below(2);
+        marker_edge = cycle + 6;
+        beat_edge = marker_edge + 16 - 4 + delta;
+        if (!axil_edge_at(beat_edge)) begin
+          marker_edge++;
+          beat_edge++;
+        end
+        old_phase = model.phase;
+        timed_write(ADDR_CTRL, {30'b0, written, 1'b1}, beat_edge, marker_edge);
+        if (model.pending.size() != 1) begin
+          fail("phase at drain start: the marker was not taken");
+          continue;
+        end
+        model.pending[0].phase = delta < 0 ? written : old_phase;
+        model.phase = delta < 0 ? !written : written;
+        model.pending[0].first_beat_due = marker_edge + 16 + FIRST_BEAT;
+        wait_drained();
+        reg_check(ADDR_CTRL);
+        step(20);
+      end
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -1106,17 +1925,60 @@ module mps_tb;
       pixel[0] = (pixel[0] + 77) % PIXELS;
       pixel[1] = (pixel[1] + 91) % PIXELS;
     end
+    rewrite_check_on = 0;
+    map_collision_probes();
+  endtask
+
+  // A lookup of the word that a MAP write changes. The word is written at
+  // A0 + 5: a lookup at A0 + 4 reads the old word, one due at A0 + 5 is held
+  // for a cycle and reads the new word, and later ones read the new word.
+  task automatic map_collision_probes();
+    int lane;
+    int pixel;
+    int offset;
+    int time_value;
+    longint beat_edge;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [7:0] dest [4];
+    for (int round = 0; round < 32; round++) begin
+      lane = random_below(LANES);
+      pixel = 500 + random_below(12);
+      offset = 3 + round % 4;
+      foreach (dest[k]) begin
+        do dest[k] = destination(1 + random_below(3), random_below(64)); while (special_mp[dest[k][5:0]]);
+      end
+      old_word = map_word(dest[0], dest[1], dest[0], dest[1]);
+      new_word = map_word(dest[2], dest[3], dest[2], dest[3]);
+      reg_write(map_address(lane, pixel), old_word);
+      beat_edge = axil_edge_after(8);
+      time_value = random_below(4096);
+      timed_event(lane, pixel, time_value, beat_edge + offset - LOOKUP_EDGE);
+      count_word(offset >= CONFIG_EDGE ? new_word : old_word, time_value, model.phase);
+      timed_write(map_address(lane, pixel), new_word, beat_edge);
+      step(12);
+    end
+    end_frame();
   endtask
 
   // ------------------------------------------------------------------
   // Reset sweeps. kind 0: rst_n alone, 1: axil_rst_n alone,
   // 2: both, rst_n released first, 3: both released together.
 
-  task automatic pulse_reset(int kind, bit stagger = 0);
+  task automatic serve_pulse_reset(int kind, bit stagger = 0);
+    first_core_assert = -1;
+    first_axil_assert = -1;
     if (kind == 3) release_phase_count[2][axil_phase]++;
-    if (kind != 1) core_reset_assert();
+    if (kind != 1) begin
+      core_reset_assert();
+      first_core_assert = cycle;
+    end
     if (kind == 2 && stagger) step(1);
-    if (kind != 0) axil_rst_n = 1'b0;
+    if (kind != 0) begin
+      busy_at_axil_assert = axi_busy;
+      axil_rst_n = 1'b0;
+      first_axil_assert = cycle;
+    end
     case (kind)
       0: begin
         step(4);
@@ -1141,40 +2003,72 @@ module mps_tb;
   endtask
 
   // Cycles from start to answer of one undisturbed access
-  task automatic access_length(bit write, logic [15:0] address, output int length);
+  task automatic serve_access_length(bit write, logic [15:0] address, output int length);
     int answer;
     logic [1:0] response;
     logic [31:0] data;
     longint start;
     start = cycle;
-    axi_start(write, address, write ? model.map[3][450] : '0, 4'hf);
-    axi_wait(answer, response, data);
+    serve_axi_start(write, address, write ? model.map[3][450] : '0, 4'hf);
+    serve_axi_wait(answer, response, data);
     length = int'(cycle - start);
   endtask
 
-  task automatic sweep_resets(int kind, bit write);
+  // Edges from an access's last beat to the edge at which the core side
+  // raises its answer, and axil_clk cycles from that beat to the answer
+  function automatic int answer_ready_edge(logic [15:0] address, bit write);
+    if (address >= 16'h4000 && address < 16'h8000) return write ? 7 : 9;
+    if (address >= 16'h1000 && address < 16'h1100) return 7;
+    return 4;
+  endfunction
+
+  function automatic int answer_cycles(logic [15:0] address, bit write);
+    if (address >= 16'h4000 && address < 16'h8000) return write ? 4 : 5;
+    if (address >= 16'h1000 && address < 16'h1100) return 4;
+    return 3;
+  endfunction
+
+  // Targets of a sweep: 0 map write, 1 DRAIN_DELAY write, 2 GROUP write,
+  // 3 map read, 4 ID read, 5 GROUP read. Map targets are on the given lane.
+  function automatic logic [15:0] sweep_target(int target, int lane, int offset);
+    case (target)
+      0, 3: return map_address(lane, 400 + offset);
+      1: return ADDR_DRAIN_DELAY;
+      2, 5: return group_address((7 * offset + lane) % 64);
+      default: return ADDR_ID;
+    endcase
+  endfunction
+
+  // A reset of the given kind in each cycle of one access. The outcome
+  // follows from k, the number of edges from the access's last beat to the
+  // edge after which each reset pin falls: under rst_n the answer is OKAY
+  // once the core side has raised it and SLVERR before, and a MAP write is
+  // carried out from k = 5; under axil_rst_n the access is carried out from
+  // k = 2, and its answer is lost unless it was taken before.
+  task automatic serve_sweep_resets(int kind, int target, int lane);
     int length;
     int answer;
     logic [1:0] response;
-    logic [1:0] read_response;
     logic [31:0] data;
     logic [31:0] old_value;
     logic [31:0] new_value;
-    logic [15:0] target;
-    logic [15:0] probe;
-    bit on_map;
+    logic [15:0] address;
+    bit write;
     bit core;
-    int access_class;
-    bit partial;
-    bit aw_seen;
-    bit w_seen;
-    bit resolved;
-    bit landed;
-    longint accepted_at;
+    bit axil;
+    bit known;
+    bit done;
+    bit taken;
+    bit okay;
+    longint beat;
+    int core_k;
+    int axil_k;
 
+    write = target < 3;
     core = kind != 1;
-    access_length(write, map_address(3, 450), length);
-    $display("cycle %0d: kind %0d %s sweep over %0d cycles", cycle, kind, write ? "write" : "read", length + 3);
+    axil = kind != 0;
+    access_length(write, sweep_target(target, lane, 0), length);
+    $display("cycle %0d: kind %0d target %0d lane %0d, sweep over %0d cycles", cycle, kind, target, lane, length + 3);
 
     for (int offset = 0; offset <= length + 2; offset++) begin
       // configuration that a core reset must undo
@@ -1184,86 +2078,66 @@ module mps_tb;
       end
       reg_write(ADDR_DRAIN_DELAY, 32'(16 + 1 + random_below(500)));
 
-      on_map = offset % 2 == 0 || !write;
-      target = on_map ? map_address(3, 400 + offset) : ADDR_DRAIN_DELAY;
-      void'(model.read_register(target, old_value, resolved));
-      new_value = on_map ? random_word() : 32'(600 + offset);
-      if (new_value == old_value) new_value = ~old_value;
-      if (!write) target = offset % 4 == 1 ? ADDR_ID : map_address(3, 400 + offset);
+      address = sweep_target(target, lane, offset);
+      void'(model.read_register(address, old_value, known));
+      new_value = target == 1 ? 32'(600 + offset) : (target == 2 ? {5'b0, random_word()} & 32'h07ff_ffff : random_word());
+      if (new_value == old_value) new_value = ~old_value & (target == 2 ? 32'h07ff_ffff : 32'hffff_ffff);
 
-      // start the access, then reset in its offset-th cycle
-      axi_start(write, target, new_value, 4'hf);
+      // start the access, then the reset in its offset-th cycle
+      axi_start(write, address, new_value, 4'hf);
       step(offset);
-      // handshakes at the edge just passed are not yet in the master's flags
-      aw_seen = aw_done || aw_fire;
-      w_seen = w_done || w_fire;
-      partial = axi_busy && axi_write && (aw_seen != w_seen);
-      if ((!axi_busy && !axi_request) || b_fire || r_fire) access_class = 0;
-      else if (axi_busy && (axi_write ? (aw_seen && w_seen) : (ar_done || ar_fire))) access_class = 1;
-      else if (axi_busy) access_class = 2;
-      else access_class = 3;
       pulse_reset(kind, offset % 2);
-
-      // the swept access: answered before, accepted, half accepted, not yet driven
       axi_wait(answer, response, data);
-      accepted_at = axi_accept_cycle;
-      landed = answer == ANSWER_TAKEN && response == RESP_OKAY;
 
-      // With staggered assertions a waiting request can be driven in the
-      // cycle between rst_n and axil_rst_n, so it was in flight after all.
-      if (kind == 2 && offset % 2 == 1 && access_class == 3 && answer == ANSWER_ABORTED) access_class = 2;
+      // expected outcome
+      beat = write ? (aw_edge > w_edge ? aw_edge : w_edge) : ar_edge;
+      if (write && (aw_edge < 0 || w_edge < 0)) beat = -1;
+      core_k = core && beat >= 0 ? int'(first_core_assert - beat) : -1;
+      axil_k = axil && beat >= 0 ? int'(first_axil_assert - beat) : -1;
+      if (!core && !axil) begin
+        done = 1;
+      end else if (beat < 0 || (core && core_k < 0) || (!core && axil_k < 0)) begin
+        // the beats came after the reset, or never
+        done = !(axil && busy_at_axil_assert);
+      end else begin
+        done = (!core || core_k >= CONFIG_EDGE) && (!axil || axil_k >= 2);
+      end
+      if (axil && beat >= 0 && axil_k >= 0) begin
+        taken = axil_k >= 2 * answer_cycles(address, write) + 2 && (!core || core_k >= answer_ready_edge(address, write));
+      end else if (axil) begin
+        taken = !busy_at_axil_assert;
+      end else begin
+        taken = 1;
+      end
+      okay = !(core && beat >= 0 && core_k >= 0 && core_k < answer_ready_edge(address, write));
 
-      if (access_class == 0) begin
-        if (answer != ANSWER_TAKEN || response != RESP_OKAY) fail("access answered before the reset went wrong");
-      end else if (kind == 0) begin
-        if (answer != ANSWER_TAKEN) begin
-          fail("rst_n alone lost an AXI4-Lite access");
-        end else if (access_class == 1 || partial) begin
-          if (response == RESP_SLVERR && data != 0) fail("SLVERR read after core reset with data");
-          if (response != RESP_SLVERR && response != RESP_OKAY) fail("bad response after core reset");
-        end else if (response != RESP_OKAY) begin
-          fail($sformatf("access offered in reset (class %0d) answered %b", access_class, response));
-        end
-      end else if (access_class == 1 || access_class == 2) begin
-        if (answer != ANSWER_ABORTED) fail("access in flight survived axil_rst_n");
-      end else if (answer != ANSWER_TAKEN || response != RESP_OKAY) begin
-        fail($sformatf("access held through axil_rst_n answered %0d/%b", answer, response));
+      if (taken && answer != ANSWER_TAKEN) begin
+        fail($sformatf("kind %0d offset %0d: access to 0x%04h lost (k %0d/%0d)", kind, offset, address, core_k, axil_k));
+      end else if (!taken && answer != ANSWER_ABORTED) begin
+        fail($sformatf("kind %0d offset %0d: access to 0x%04h answered through axil_rst_n (k %0d/%0d)", kind, offset, address, core_k, axil_k));
+      end else if (taken && response != (okay ? RESP_OKAY : RESP_SLVERR)) begin
+        fail($sformatf("kind %0d offset %0d: access to 0x%04h answered %b, expected %b (k %0d)", kind, offset, address,
+                       response, okay ? RESP_OKAY : RESP_SLVERR, core_k));
+      end else if (taken && response != RESP_OKAY && data != 0) begin
+        fail("SLVERR read with data");
       end
 
       // a read answered OKAY returns the right word
-      if (!write && answer == ANSWER_TAKEN && response == RESP_OKAY) begin
-        void'(model.read_register(target, old_value, resolved));
-        if (data != old_value) fail($sformatf("read 0x%04h around a reset: 0x%08h, expected 0x%08h", target, data, old_value));
+      if (!write && taken && okay) begin
+        void'(model.read_register(address, old_value, known));
+        if (data != old_value) fail($sformatf("read 0x%04h around a reset: 0x%08h, expected 0x%08h", address, data, old_value));
       end
 
-      // then the first access of the new session
-      if (!write) begin
-        probe = target == ADDR_ID ? map_address(3, 401) : ADDR_ID;
-        reg_check(probe);
-      end else begin
-        reg_read(target, data, read_response);
-        if (on_map) begin
-          if (data != old_value && data != new_value) begin
-            fail($sformatf("map word after a reset in a write: 0x%08h, neither 0x%08h nor 0x%08h",
-                           data, old_value, new_value));
-          end
-          if (landed && data != new_value) begin
-            fail($sformatf("map write answered OKAY around a reset did not land: 0x%08h", data));
-          end
-        end else if (core) begin
-          // only a write taken after the release survives a core reset
-          if (landed && accepted_at > core_release_cycle) begin
-            if (data != new_value) fail($sformatf("DRAIN_DELAY 0x%08h, the write after the reset was 0x%08h", data, new_value));
-          end else if (data != DRAIN_DELAY_RESET) begin
-            fail($sformatf("DRAIN_DELAY 0x%08h after a core reset, access class %0d", data, access_class));
-          end
+      // the written register after the reset, which a core reset also clears
+      if (write) begin
+        if (target == 0) begin
+          if (done) void'(model.write_register(address, new_value, 4'hf));
+          reg_check(address);
         end else begin
-          if (data != old_value && data != new_value) begin
-            fail($sformatf("DRAIN_DELAY 0x%08h after axil_rst_n in a write, neither old nor new", data));
-          end
-          if (landed && data != new_value) fail("write answered OKAY around axil_rst_n did not land");
+          // a write taken before a core reset is undone by it
+          if (done && !(core && beat >= 0 && core_k >= 0)) void'(model.write_register(address, new_value, 4'hf));
+          reg_check(address);
         end
-        void'(model.write_register(target, data, 4'hf));
       end
 
       // a core reset leaves the configuration at its reset values
@@ -1272,24 +2146,73 @@ module mps_tb;
         reg_check(ADDR_FRAME);
         reg_check(group_address(offset % 64));
         status_check(32'hffff_ffff, 32'h0, "after a core reset");
-        if (!write || on_map) reg_check(ADDR_DRAIN_DELAY);
+        reg_check(ADDR_DRAIN_DELAY);
         wait_lanes_open();
       end
     end
   endtask
 
+  int sweep_lanes [4] = '{0, 3, 4, 7};
+
   task automatic reset_traffic();
     for (int pixel = 400; pixel < 460; pixel++) reg_write(map_address(3, pixel), random_word());
+    foreach (sweep_lanes[k]) begin
+      for (int pixel = 400; pixel < 424; pixel++) reg_write(map_address(sweep_lanes[k], pixel), random_word());
+    end
     load_spread_map(16, 1);
+    set_traffic(40, 0, 16);
+  endtask
+
+  // Every kind of access, and a MAP write into each partition, meets the
+  // reset in each of its cycles. Lanes 0, 3, 4 and 7 lie in partitions 0 to 3.
+  task automatic sweep_all(int kind);
+    foreach (sweep_lanes[p]) sweep_resets(kind, 0, sweep_lanes[p]);
+    sweep_resets(kind, 1, 0);
+
+    // GROUP words that stay in force must not change under traffic, whose
+    // counts the model takes at the transfer
+    if (kind == 1) begin
+      stop_traffic();
+      sweep_resets(kind, 2, 0);
+      set_traffic(40, 0, 16);
+    end
+    sweep_resets(kind, 3, sweep_lanes[random_below(4)]);
+    sweep_resets(kind, 4, 0);
+    sweep_resets(kind, 5, 0);
+  endtask
+
+  // Markers met by a core reset: one in its last cycle or at the first two
+  // edges after it is ignored, one at the third is taken, and one in the
+  // clearing drains a frame of zeros once the clearing has ended.
+  task automatic reset_markers();
+    stop_traffic();
+    for (int offset = -1; offset < 3; offset++) begin
+      core_reset_assert();
+      step(4 + (offset < 0 ? -1 : 0));
+      if (offset < 0) begin
+        marker_request = 1;
+        step(1);
+      end
+      core_reset_release();
+      if (offset >= 0) begin
+        step(offset);
+        marker_request = 1;
+      end
+      step(40);
+      marker_request = 1;
+      step(2);
+      if (model.pending.size() == 0) fail("a marker in the clearing was not taken");
+      wait_drained();
+      wait_lanes_open();
+    end
     set_traffic(40, 0, 16);
   endtask
 
   task automatic test_resets(int kind);
     bring_up();
     reset_traffic();
-    for (int pass = 0; pass < 2; pass++) begin
-      sweep_resets(kind, pass == 1);
-    end
+    sweep_all(kind);
+    if (kind == 0) reset_markers();
 
     // reset in a drain, with a stall to keep it going
     step(200);
@@ -1326,9 +2249,8 @@ module mps_tb;
   task automatic test_both_resets();
     bring_up();
     reset_traffic();
-    for (int pass = 0; pass < 4; pass++) begin
-      sweep_resets(pass < 2 ? 2 : 3, pass % 2 == 1);
-    end
+    sweep_all(2);
+    sweep_all(3);
     step(200);
     send_marker();
     while (beat_index < 300) step(1);
@@ -1380,6 +2302,19 @@ module mps_tb;
     wait_drained();
     sink_mode = 0;
     step(200);
+
+    // The sink holds m_axis_tready low for 3,000 cycles from the drain
+    // start. The drain waits with its beat unchanged, the lanes stay closed,
+    // and a marker meanwhile is held for the next drain.
+    sink_mode = 3;
+    send_marker();
+    while (!m_axis_tvalid) step(1);
+    step(3000);
+    status_check(32'h0000_020f, 32'h0000_0006, "with the sink stalled");
+    send_marker();
+    status_check(32'h0000_020f, 32'h0000_000e, "with the sink stalled and a marker held");
+    sink_mode = 0;
+    wait_drained();
     stop_traffic();
   endtask
 
@@ -1598,6 +2533,14 @@ module mps_tb;
     send_marker();
     while (!m_axis_tvalid) step(1);
     status_check(32'h0000_020e, 32'h0000_0006, "in a drain");
+
+    // registers answer as usual while the drain runs
+    reg_check(ADDR_FRAME);
+    reg_check(ADDR_CTRL);
+    reg_check(group_address(21));
+    reg_check(map_address(1, 3));
+    reg_write(group_address(21), group_word(10, 3000, 3));
+    reg_check(group_address(21));
     send_marker();
     status_check(32'h0000_020e, 32'h0000_000e, "with a marker held");
     send_marker();
@@ -1637,12 +2580,126 @@ module mps_tb;
     status_check(32'h0000_0300, 32'h0, "after clearing DRAIN_WAITED");
     reg_check(ADDR_FRAME);
     reg_check(ADDR_CTRL);
+
+    write_read_pairs();
+    drain_delay_while_waiting();
+    overrun_clear_race();
+    marker_at_last_beat(0);
+    marker_at_last_beat(1);
+    access_in_clearing();
+  endtask
+
+  task automatic write_read_pairs();
+    write_with_read(map_address(2, 77), 32'h1357_9bdf, map_address(2, 77));
+    write_with_read(group_address(40), group_word(5, 900, 2), group_address(40));
+    write_with_read(ADDR_DRAIN_DELAY, 32'd33, ADDR_DRAIN_DELAY);
+    write_with_read(ADDR_CTRL, 32'h1, ADDR_STATUS);
+    write_with_read(map_address(6, 9), 32'h0246_8ace, ADDR_ID);
+    reg_write(ADDR_DRAIN_DELAY, 32'd16);
+  endtask
+
+  // A DRAIN_DELAY write lands at A0 + 3 and applies to a drain that still
+  // waits: one below the cycles already waited starts the drain at A0 + 4,
+  // one above them at the marker's edge plus the new value.
+  task automatic drain_delay_while_waiting();
+    longint marker_edge;
+    longint beat_edge;
+    stop_traffic();
+    for (int k = 0; k < 2; k++) begin
+      reg_write(ADDR_DRAIN_DELAY, 32'd300);
+      step(20);
+      marker_edge = cycle + 1;
+      send_marker();
+      beat_edge = axil_edge_after(40);
+      timed_write(ADDR_DRAIN_DELAY, k == 0 ? 32'd20 : 32'd150, beat_edge);
+      model.pending[0].drain_delay = int'(model.drain_delay);
+      model.pending[0].first_beat_due = k == 0 ? beat_edge + LOCAL_EDGE + 1 + FIRST_BEAT : marker_edge + 150 + FIRST_BEAT;
+      wait_drained();
+    end
+    reg_write(ADDR_DRAIN_DELAY, 32'd16);
+  endtask
+
+  // A STATUS write of 1 clears OVERRUN at A0 + 3. A marker dropped at an
+  // edge after A0 sets it again at that same edge or later, so it stays set,
+  // and one dropped at A0 is cleared.
+  task automatic overrun_clear_race();
+    longint beat_edge;
+    set_traffic(30, 0, 16);
+    step(200);
+    sink_mode = 3;
+    send_marker();
+    while (!m_axis_tvalid) step(1);
+    send_marker();
+    for (int late = 0; late < 2; late++) begin
+      beat_edge = axil_edge_after(8);
+      timed_write(ADDR_STATUS, 32'h0000_0200, beat_edge, beat_edge + late);
+      status_check(32'h0000_020e, late ? 32'h0000_020e : 32'h0000_000e, "after a clear that met a dropped marker");
+      reg_write(ADDR_STATUS, 32'h0000_0200);
+    end
+    sink_mode = 0;
+    wait_drained();
+    stop_traffic();
+  endtask
+
+  // The last beat of a drain stalls with a marker held, and a third marker
+  // comes two edges before the last beat's edge, or one. The first is
+  // dropped. The second is held, because the drain has ended at the edge at
+  // which the sequencer takes it.
+  task automatic marker_at_last_beat(int variant);
+    longint dropped_before;
+    set_traffic(30, 0, 16);
+    step(200);
+    sink_mode = 2;
+    stall_at_beat[BEATS - 1] = 1000;
+    send_marker();
+    while (!m_axis_tvalid) step(1);
+    send_marker();
+    while (!(beat_index == BEATS - 1 && stall_left > 0)) step(1);
+    dropped_before = markers_dropped;
+    marker_request = 1;
+    stall_left = 2 - variant;
+    step(4);
+    if (markers_dropped != dropped_before + (variant == 0 ? 1 : 0)) begin
+      fail($sformatf("marker %0d edges before the last beat: %0d dropped", 2 - variant, markers_dropped - dropped_before));
+    end
+    status_check(32'h0000_020c, variant == 0 ? 32'h0000_0204 : 32'h0000_000c, "after a marker at the last beat");
+    stall_at_beat[BEATS - 1] = 0;
+    sink_mode = 0;
+    wait_drained();
+    reg_write(ADDR_STATUS, 32'h0000_0300);
+    stop_traffic();
+  endtask
+
+  // Accesses offered in the clearing after a core reset wait until the port
+  // opens, at the first axil_clk edge after the lanes open, and are then
+  // carried out as usual. The port model checks each edge of the wait.
+  task automatic access_in_clearing();
+    int answer;
+    logic [1:0] response;
+    logic [31:0] data;
+    core_reset_assert();
+    step(4);
+    core_reset_release();
+    step(100);
+    axi_start(1, map_address(5, 11), 32'h00c0_ffee, 4'hf);
+    axi_wait(answer, response, data);
+    if (answer != ANSWER_TAKEN || response != RESP_OKAY) fail("write in the clearing not carried out");
+    else void'(model.write_register(map_address(5, 11), 32'h00c0_ffee, 4'hf));
+    if (cycle < lanes_open_cycle) fail("write in the clearing answered before the port opened");
+    reg_check(map_address(5, 11));
+    core_reset_assert();
+    step(4);
+    core_reset_release();
+    step(300);
+    reg_check(ADDR_ID);
+    reg_check(ADDR_DRAIN_DELAY);
+    wait_lanes_open();
   endtask
 
   // ------------------------------------------------------------------
   // contention on one bank
 
-  task automatic wait_scripted(int lane);
+  task automatic serve_wait_scripted(int lane);
     longint start;
     start = cycle;
     while (script_pixel[lane].size() > 0 || lane_valid[lane]) begin
@@ -1791,7 +2848,7 @@ module mps_tb;
 
   // Full rate keeps the bank's spine credit between 0 and 3, with every
   // order of the heads ahead of each stream.
-  task automatic credit_backlog(int partition, int bank, int streams[$], int cycles);
+  task automatic serve_credit_backlog(int partition, int bank, int streams[$], int cycles);
     load_backlog_map(partition, bank, streams, 1);
     for (int l = 0; l < LANES; l++) begin
       lane_rate[l] = 0;
@@ -1809,7 +2866,7 @@ module mps_tb;
   // same cycle, so we also let the credit fall from 16 in short bursts,
   // before the first one returns. In every other burst the lanes start with
   // random offsets, so that the count of grants in a cycle varies.
-  task automatic credit_bursts(int partition, int bank, int streams[$], int bursts);
+  task automatic serve_credit_bursts(int partition, int bank, int streams[$], int bursts);
     bit active [LANES];
     load_backlog_map(partition, bank, streams, 0);
     foreach (active[l]) active[l] = 0;
@@ -1868,7 +2925,7 @@ module mps_tb;
   // credit. The first credit returns only some five cycles after the first
   // grant, so a lane that starts a cycle or two late leaves the credit at 1,
   // 2 or 3 in a cycle without a return, with the heads in many orders.
-  task automatic credit_edge_bursts(int partition, int bank, int streams[$], int bursts);
+  task automatic serve_credit_edge_bursts(int partition, int bank, int streams[$], int bursts);
     bit active [LANES];
     load_backlog_map(partition, bank, streams, 0);
     foreach (active[l]) active[l] = 0;
@@ -1912,26 +2969,509 @@ module mps_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // allocator: grant order and timing in the crossbar. Requests are placed
+  // so that they meet in one pool at an edge whose rotation we choose, and a
+  // GROUP write lands at the edge at which one of them is binned, so a grant
+  // a cycle early or late moves its count to another bin.
+
+  class probe_request;
+    int lane;
+    int stream;
+    int part;
+    int bank;
+    logic [7:0] dest;
+    int time_value;
+    longint grant_edge;
+    longint bin_edge;
+  endclass
+
+  bit probe_loaded [LANES][PIXELS];
+  int race_late = 0;
+  int race_early = 0;
+  bit second_slot_late [4][2][2][8];
+  localparam int BANK_CREDITS = 16;
+
+  // Pixel 17a + b of a lane sends destination 0 by choice a and destination
+  // 1 by choice b. Choice 0 is unused, and choice 1 + 4p + 2k + j goes to
+  // bank k of partition p, on group j of the destination's own two.
+  function automatic int choice_macro_pixel(int choice, int d);
+    int x;
+    x = choice - 1;
+    return 16 * (x >> 2) + 2 * (2 * d + (x & 1)) + ((x >> 1) & 1);
+  endfunction
+
+  function automatic int random_choice(int part);
+    return 1 + 4 * part + random_below(4);
+  endfunction
+
+  function automatic logic [31:0] probe_word(int lane, int pixel);
+    logic [7:0] first;
+    logic [7:0] second;
+    first = pixel / 17 == 0 ? 8'h00 : destination(1 + lane % 3, choice_macro_pixel(pixel / 17, 0));
+    second = pixel % 17 == 0 ? 8'h00 : destination(1 + (lane + 1) % 3, choice_macro_pixel(pixel % 17, 1));
+    return map_word(first, second, first, second);
+  endfunction
+
+  function automatic int rotation_at(longint edge_number);
+    return int'((edge_number - core_release_cycle - ROTATION_START) % 16);
+  endfunction
+
+  function automatic int bin_with(int time_value, logic [31:0] group_value);
+    if (time_value < int'(group_value[11:0]) || time_value > int'(group_value[23:12])) return -1;
+    return (time_value - int'(group_value[11:0])) >> group_value[26:24];
+  endfunction
+
+  // Events on several lanes transfer at one edge E0 (start), chosen so that
+  // the allocation at E0 + 6 starts at the given candidate. The request on
+  // stream raced_stream, if any, has its GROUP rewritten, and a marker can
+  // follow at E0 + marker_edge. Returns the edge from which the block is
+  // empty, and whether the GROUP write landed on the raced request's own
+  // binning edge.
+  task automatic serve_run_probe(int lanes[$], int pixels[$], int rotation, int raced_stream, int marker_edge,
+                           output longint empty_edge, output bit late, output longint start);
+    probe_request requests[$];
+    probe_request request;
+    int times [LANES];
+    int raced;
+    longint edge_number;
+    longint beat_edge;
+    logic [15:0] head_valid;
+    int head_part [16];
+    bit head_bank [16];
+    int credit [4][2];
+    logic [15:0] grant;
+    int waiting;
+    int race_mp;
+    logic [31:0] old_group;
+    logic [31:0] new_group;
+    logic [31:0] used;
+    logic [31:0] map_value;
+    longint issue [8];
+    longint last_write;
+    int word [$];
+    bit merged;
+    int bank_index;
+
+    foreach (lanes[i]) begin
+      if (!probe_loaded[lanes[i]][pixels[i]]) begin
+        reg_write(map_address(lanes[i], pixels[i]), probe_word(lanes[i], pixels[i]));
+        probe_loaded[lanes[i]][pixels[i]] = 1;
+      end
+    end
+
+    // requests in lane order, destination 0 first, one time for each event
+    foreach (lanes[i]) begin
+      times[lanes[i]] = 64 + random_below(1984);
+      map_value = model.map[lanes[i]][pixels[i]];
+      for (int d = 0; d < 2; d++) begin
+        if (map_value[8 * d + 6 +: 2] == 0) continue;
+        request = new();
+        request.lane = lanes[i];
+        request.stream = 4 * (lanes[i] / 2) + 2 * (lanes[i] % 2) + d;
+        request.dest = map_value[8 * d +: 8];
+        request.part = request.dest[5:4];
+        request.bank = request.dest[0];
+        request.time_value = times[lanes[i]];
+        request.grant_edge = -1;
+        requests.push_back(request);
+      end
+    end
+
+    // allocation edge by edge, with the bank credits all at hand
+    start = cycle + 4;
+    while (rotation_at(start + SPINE_EDGE + 1) % 8 != rotation) start++;
+    foreach (credit[p, b]) credit[p][b] = BANK_CREDITS;
+    edge_number = start + SPINE_EDGE + 1;
+    waiting = requests.size();
+    while (waiting > 0) begin
+      head_valid = '0;
+      foreach (requests[i]) begin
+        if (requests[i].grant_edge < 0) begin
+          head_valid[requests[i].stream] = 1'b1;
+          head_part[requests[i].stream] = requests[i].part;
+          head_bank[requests[i].stream] = requests[i].bank;
+        end
+      end
+      grant = allocate(head_valid, head_part, head_bank, rotation_at(edge_number), credit);
+      foreach (requests[i]) begin
+        if (requests[i].grant_edge < 0 && grant[requests[i].stream]) begin
+          requests[i].grant_edge = edge_number;
+          requests[i].bin_edge = edge_number + GRANT_TO_BIN;
+          waiting--;
+        end
+      end
+      edge_number++;
+      if (edge_number > start + 40) begin
+        fail("allocator model: a probe request was never granted");
+        break;
+      end
+    end
+
+    // The GROUP word lands at A0 + 5, and a request binned at that edge still
+    // uses the old word. Landing on the raced request's own binning edge
+    // shows a late grant, landing one edge before shows an early one.
+    race_mp = -1;
+    beat_edge = -1000;
+    late = 0;
+    new_group = '0;
+    raced = -1;
+    foreach (requests[i]) if (requests[i].stream == raced_stream) raced = i;
+    if (raced >= 0) begin
+      race_mp = requests[raced].dest[5:0];
+      late = axil_edge_at(requests[raced].bin_edge - CONFIG_EDGE);
+      beat_edge = requests[raced].bin_edge - CONFIG_EDGE - (late ? 0 : 1);
+      if (late) race_late++;
+      else race_early++;
+      old_group = model.group[race_mp];
+      new_group = old_group[26:24] == 3'd5 ? group_word(0, 4095, 4) : group_word(0, 4095, 5);
+    end
+
+    // expected counts, each with the GROUP word in force at its binning edge
+    foreach (requests[i]) begin
+      used = model.group[requests[i].dest[5:0]];
+      if (int'(requests[i].dest[5:0]) == race_mp && requests[i].bin_edge > beat_edge + CONFIG_EDGE) used = new_group;
+      model.add_destination_with(requests[i].dest, requests[i].time_value, used);
+      word.push_back(int'(requests[i].dest[3:1]) * 64 + bin_with(requests[i].time_value, used) / 2);
+    end
+
+    foreach (lanes[i]) begin
+      timed_lane[lanes[i]] = 1;
+      timed_transfer[lanes[i]] = start - 1;
+      script_after[lanes[i]] = start - 1;
+      script_pixel[lanes[i]].push_back(pixels[i]);
+      script_time[lanes[i]].push_back(times[lanes[i]]);
+    end
+    if (marker_edge > 0) begin
+      while (cycle < start + marker_edge - 1) step(1);
+      marker_request = 1;
+    end
+    if (raced >= 0) timed_write(group_address(race_mp), new_group, beat_edge);
+    while (cycle < start + 20) step(1);
+    foreach (lanes[i]) begin
+      if (timed_lane[lanes[i]]) begin
+        fail($sformatf("lane %0d: timed event never transferred", lanes[i]));
+        timed_lane[lanes[i]] = 0;
+      end
+    end
+
+    // Entries of one bank issue one a cycle, two edges after their binning at
+    // the earliest, and are written two edges after that. Same-word
+    // requests binned at one edge merge into one entry.
+    foreach (issue[k]) issue[k] = 0;
+    last_write = 0;
+    for (longint edge_value = start; edge_value < start + 60; edge_value++) begin
+      foreach (requests[i]) begin
+        if (requests[i].bin_edge != edge_value) continue;
+        merged = 0;
+        for (int j = 0; j < i; j++) begin
+          if (requests[j].part == requests[i].part && requests[j].bank == requests[i].bank
+              && word[j] == word[i] && requests[j].bin_edge == requests[i].bin_edge) merged = 1;
+        end
+        if (merged) continue;
+        bank_index = 2 * requests[i].part + requests[i].bank;
+        issue[bank_index] = issue[bank_index] < edge_value + BIN_TO_ISSUE ? edge_value + BIN_TO_ISSUE : issue[bank_index] + 1;
+        if (issue[bank_index] + ISSUE_TO_WRITE > last_write) last_write = issue[bank_index] + ISSUE_TO_WRITE;
+      end
+    end
+    empty_edge = last_write + 1;
+  endtask
+
+  // Candidate a ahead of candidate c in the order that starts at rotation
+  function automatic bit ahead(int a, int c, int rotation);
+    return (a - rotation + 8) % 8 < (c - rotation + 8) % 8;
+  endfunction
+
+  function automatic int pixel_for(int choice, int d);
+    return d == 0 ? 17 * choice : choice;
+  endfunction
+
+  // The second slot of a pool: candidate c right behind candidate 0 or 4,
+  // which are first in their half of the order masks, for every pool of
+  // one destination partition. The rotation is picked so that the GROUP
+  // write lands on c's binning edge when the axil_clk phase allows.
+  task automatic second_slot_probes(int part);
+    int lanes[$];
+    int pixels[$];
+    int rotations[$];
+    int lane_a;
+    int lane_c;
+    int rotation;
+    longint empty_edge;
+    longint start;
+    bit late;
+    for (int l = 0; l < 2; l++) begin
+      for (int half = 0; half < 2; half++) begin
+        for (int c = 0; c < 8; c++) begin
+          int a;
+          a = 4 * half;
+          if (c == a) continue;
+          lane_a = 2 * (a / 2) + l;
+          lane_c = 2 * (c / 2) + l;
+          lanes.delete();
+          pixels.delete();
+          if (lane_a == lane_c) begin
+            lanes.push_back(lane_a);
+            pixels.push_back(17 * random_choice(part) + random_choice(part));
+          end else begin
+            lanes.push_back(lane_a);
+            pixels.push_back(pixel_for(random_choice(part), a % 2));
+            lanes.push_back(lane_c);
+            pixels.push_back(pixel_for(random_choice(part), c % 2));
+          end
+          rotations.delete();
+          for (int r = 0; r < 8; r++) begin
+            if (ahead(a, c, r) && axil_edge_at(r + core_release_cycle + 1)) rotations.push_back(r);
+          end
+          if (rotations.size() == 0) begin
+            for (int r = 0; r < 8; r++) if (ahead(a, c, r)) rotations.push_back(r);
+          end
+          rotation = rotations[random_below(rotations.size())];
+          run_probe(lanes, pixels, rotation, 4 * (c / 2) + 2 * l + c % 2, 0, empty_edge, late, start);
+          if (late) second_slot_late[part][l][half][c] = 1;
+        end
+      end
+    end
+  endtask
+
+  // Up to four events on random lanes, each destination used or not
+  task automatic random_probes(int count);
+    int lanes[$];
+    int pixels[$];
+    int lane;
+    int choice [2];
+    int streams[$];
+    longint empty_edge;
+    longint start;
+    bit late;
+    repeat (count) begin
+      lanes.delete();
+      pixels.delete();
+      streams.delete();
+      repeat (1 + random_below(4)) begin
+        lane = random_below(LANES);
+        if (lane inside {lanes}) continue;
+        for (int d = 0; d < 2; d++) begin
+          choice[d] = random_below(3) == 0 ? 0 : random_choice(random_below(4));
+          if (choice[d] != 0) streams.push_back(4 * (lane / 2) + 2 * (lane % 2) + d);
+        end
+        if (choice[0] == 0 && choice[1] == 0) begin
+          choice[0] = random_choice(random_below(4));
+          streams.push_back(4 * (lane / 2) + 2 * (lane % 2));
+        end
+        lanes.push_back(lane);
+        pixels.push_back(17 * choice[0] + choice[1]);
+      end
+      run_probe(lanes, pixels, random_below(8), streams[random_below(streams.size())], 0, empty_edge, late, start);
+    end
+  endtask
+
+  // Three to eight candidates of one pool at once, so that some wait while
+  // the order turns. The race is on the one that comes last.
+  task automatic crowded_probes(int count);
+    int lanes[$];
+    int pixels[$];
+    int chosen[$];
+    int part;
+    int pool;
+    int rotation;
+    int last;
+    int choice [LANES][2];
+    longint empty_edge;
+    longint start;
+    bit late;
+    repeat (count) begin
+      part = random_below(4);
+      pool = random_below(2);
+      rotation = random_below(8);
+      chosen.delete();
+      for (int c = 0; c < 8; c++) if (random_below(8) < 5) chosen.push_back(c);
+      while (chosen.size() < 3) begin
+        int c;
+        c = random_below(8);
+        if (!(c inside {chosen})) chosen.push_back(c);
+      end
+      foreach (choice[l, d]) choice[l][d] = 0;
+      last = chosen[0];
+      foreach (chosen[k]) begin
+        choice[2 * (chosen[k] / 2) + pool][chosen[k] % 2] = random_choice(part);
+        if (!ahead(chosen[k], last, rotation)) last = chosen[k];
+      end
+      lanes.delete();
+      pixels.delete();
+      for (int l = 0; l < LANES; l++) begin
+        if (choice[l][0] == 0 && choice[l][1] == 0) continue;
+        lanes.push_back(l);
+        pixels.push_back(17 * choice[l][0] + choice[l][1]);
+      end
+      run_probe(lanes, pixels, rotation, 4 * (last / 2) + 2 * pool + last % 2, 0, empty_edge, late, start);
+    end
+  endtask
+
+  // One event into the given partition just before a marker. With a short
+  // DRAIN_DELAY the drain waits for the block to be empty, and its first
+  // beat comes a fixed number of edges after the event's count is written.
+  task automatic closing_probe(int part, int drain_delay_value);
+    int lanes[$];
+    int pixels[$];
+    longint empty_edge;
+    longint start;
+    longint marker_edge;
+    longint due;
+    bit late;
+    int wait_cycles;
+    lanes.push_back(random_below(LANES));
+    pixels.push_back(17 * random_choice(part));
+    run_probe(lanes, pixels, random_below(8), -1, 3, empty_edge, late, start);
+    marker_edge = start + 3;
+    wait_cycles = drain_delay_value > DRAIN_MIN_WAIT ? drain_delay_value : DRAIN_MIN_WAIT;
+    due = marker_edge + wait_cycles;
+    if (empty_edge + DRAIN_IDLE_WAIT > due) due = empty_edge + DRAIN_IDLE_WAIT;
+    due += FIRST_BEAT;
+    if (model.pending.size() != 1) fail("closing probe: the marker was not taken");
+    else model.pending[0].first_beat_due = due;
+    wait_drained();
+  endtask
+
+  task automatic test_allocator();
+    int missing;
+    bring_up();
+    for (int epoch = 0; epoch < 2; epoch++) begin
+      // The second epoch releases the core reset one edge later in the
+      // axil_clk phase, so that each rotation meets the other parity of
+      // GROUP write edges.
+      if (epoch == 1) begin
+        core_reset_assert();
+        step(4);
+        if ((cycle - core_release_cycle) % 2 == 0) step(1);
+        core_reset_release();
+        wait_lanes_open();
+      end
+      reg_write(ADDR_DRAIN_DELAY, 32'h0);
+      for (int part = 0; part < 4; part++) begin
+        second_slot_probes(part);
+        random_probes(24);
+        crowded_probes(12);
+        if (epoch == 1 && part == 3) begin
+          reg_write(ADDR_DRAIN_DELAY, 32'd40);
+          closing_probe(part, 40);
+          reg_write(ADDR_DRAIN_DELAY, 32'h0);
+        end
+        closing_probe(part, 0);
+      end
+    end
+    missing = 0;
+    foreach (second_slot_late[p, l, half, c]) begin
+      if (c != 4 * half && !second_slot_late[p][l][half][c]) missing++;
+    end
+    $display("GROUP writes on the binning edge %0d, one edge before %0d; second-slot cases never raced late: %0d",
+             race_late, race_early, missing);
+    if (missing != 0) fail("some second-slot cases were never raced on their binning edge");
+  endtask
+
+  // ------------------------------------------------------------------
+
+  // Each test runs in a process of its own, so that each is a separate
+  // function of modest size in the generated C++.
+
+  typedef enum int {
+    TEST_NONE, TEST_WORKLOAD, TEST_FRAMES, TEST_MAP_REWRITE, TEST_RESETS, TEST_BOTH_RESETS, TEST_STREAM,
+    TEST_BINNING, TEST_SATURATION, TEST_CONTROL, TEST_CREDIT, TEST_ALLOCATOR
+  } test_t;
+
+  test_t test_chosen = TEST_NONE;
+  int reset_kind = 0;
+  bit test_finished = 0;
+
+  initial begin
+    wait (test_chosen == TEST_WORKLOAD);
+    test_workload();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_chosen == TEST_FRAMES);
+    test_frames();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_chosen == TEST_MAP_REWRITE);
+    test_map_rewrite();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_chosen == TEST_RESETS);
+    test_resets(reset_kind);
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_chosen == TEST_BOTH_RESETS);
+    test_both_resets();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_chosen == TEST_STREAM);
+    test_stream();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_chosen == TEST_BINNING);
+    test_binning();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_chosen == TEST_SATURATION);
+    test_saturation();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_chosen == TEST_CONTROL);
+    test_control();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_chosen == TEST_CREDIT);
+    test_credit();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_chosen == TEST_ALLOCATOR);
+    test_allocator();
+    test_finished = 1;
+  end
 
   initial begin
     int unsigned seed;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("print_limit=%d", print_limit));
-    if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ (seed * 32'h9e37_79b9);
+    if ($value$plusargs("seed=%d", seed)) generator.state = generator.state ^ (seed * 32'h9e37_79b9);
     case (test_name)
-      "workload": test_workload();
-      "frames": test_frames();
-      "map_rewrite": test_map_rewrite();
-      "core_reset": test_resets(0);
-      "axil_reset": test_resets(1);
-      "both_resets": test_both_resets();
-      "stream": test_stream();
-      "binning": test_binning();
-      "saturation": test_saturation();
-      "control": test_control();
-      "credit": test_credit();
+      "workload": test_chosen = TEST_WORKLOAD;
+      "frames": test_chosen = TEST_FRAMES;
+      "map_rewrite": test_chosen = TEST_MAP_REWRITE;
+      "core_reset": test_chosen = TEST_RESETS;
+      "axil_reset": begin
+        reset_kind = 1;
+        test_chosen = TEST_RESETS;
+      end
+      "both_resets": test_chosen = TEST_BOTH_RESETS;
+      "stream": test_chosen = TEST_STREAM;
+      "binning": test_chosen = TEST_BINNING;
+      "saturation": test_chosen = TEST_SATURATION;
+      "control": test_chosen = TEST_CONTROL;
+      "credit": test_chosen = TEST_CREDIT;
+      "allocator": test_chosen = TEST_ALLOCATOR;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (test_chosen != TEST_NONE) wait (test_finished);
     step(20);
     finish_run();
   end
