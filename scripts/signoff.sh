@@ -5,6 +5,12 @@ set -u
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-8}
+
+# SIGNOFF_RELEASE=1 applies the release bars at both levels
+release=()
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+  release=(--release)
+fi
 out=build/signoff
 mkdir -p "$out"
 rm -f "$out"/*.step
@@ -53,8 +59,8 @@ own=$!
 
 # the sign-off command, every check; the top's levels and LVS checks read
 # the partition's finished run, so the partition goes first
-step signoff-part signoff run signoff/mps_part.toml --out "$out/mps_part" -j "$jobs"
-step signoff-top signoff run signoff/mps_top.toml --out "$out/mps_top" -j "$jobs"
+step signoff-part signoff run signoff/mps_part.toml --out "$out/mps_part" -j "$jobs" "${release[@]}"
+step signoff-top signoff run signoff/mps_top.toml --out "$out/mps_top" -j "$jobs" "${release[@]}"
 wait "$own"
 
 # checks that read the sign-off reports
