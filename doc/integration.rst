@@ -328,7 +328,9 @@ Points to note when these views are used:
   through their own Liberty, so flat timing can differ from it. For example
   func setup at the slow corner is +0.050 ns both through the views and
   flat (run 016).
-* The Liberty files of both levels list VDD and VSS as plain input pins.
+* ``write_timing_model`` lists VDD and VSS as plain input pins, so
+  ``make views`` rewrites them in every Liberty file of both levels as
+  ``pg_pin`` groups, with a voltage map at the corner's nominal supply.
 * The SDC files source ``/opt/signoff/sdc.tcl``, the sign-off command's
   helper, for ``at_mean_arrival``, which sets the port budgets' reference
   register. That file is not part of this repository, so a chip flow must

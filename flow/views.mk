@@ -71,6 +71,10 @@ VIEWS_TOP_SCRIPTS := $(VIEWS_SCRIPT) flow/common/util.tcl flow/top/settings.tcl
 # session also writes the SPEF of that corner beside the Liberty.
 VIEWS_PART_STAGE := flow/part/15_views.tcl flow/common/util.tcl flow/part/settings.tcl
 
+# write_timing_model gives VDD and VSS as plain inputs, so the hand-off
+# Liberty of both levels is rewritten with pg_pin groups and voltage maps.
+VIEWS_PG_PINS := scripts/views/pg_pins.py
+
 views-handoff-part: $(VIEWS_ROUTE)
 	$(call views_copy,$(VIEWS_PART_FINAL)/mps_part.gds,$(VIEWS_PART)/mps_part.gds)
 	$(call views_stage,$(VIEWS_PART)/mps_part.lef,$(VIEWS_PART_STAGE) $(VIEWS_PART_FINAL)/mps_part.odb,\
@@ -84,9 +88,10 @@ views-handoff-part: $(VIEWS_ROUTE)
 
 # $(1) corner
 define views_part_timing
-	$(call views_stage,$(VIEWS_PART)/mps_part_$(1).lib,$(VIEWS_PART_STAGE) $(VIEWS_PART_FINAL)/mps_part.odb constraints/mps_part.sdc,\
+	$(call views_stage,$(VIEWS_PART)/mps_part_$(1).lib,$(VIEWS_PART_STAGE) $(VIEWS_PG_PINS) $(VIEWS_PART_FINAL)/mps_part.odb constraints/mps_part.sdc,\
 	  $(VIEWS_PART_ENV) VIEW=$(1) IN=$(VIEWS_PART_FINAL)/mps_part.odb SDC=constraints/mps_part.sdc \
-	  OUT=$(VIEWS_PART)/mps_part_$(1).lib $(VIEWS_OPENROAD) flow/part/15_views.tcl)
+	  OUT=$(VIEWS_PART)/mps_part_$(1).lib $(VIEWS_OPENROAD) flow/part/15_views.tcl && \
+	  python3 $(VIEWS_PG_PINS) $(VIEWS_PART)/mps_part_$(1).lib)
 
 endef
 
@@ -112,10 +117,11 @@ views-handoff-top: views-handoff-part
 
 # $(1) corner
 define views_top_timing
-	$(call views_stage,$(VIEWS_TOP)/mps_top_$(1).lib,$(VIEWS_TOP_INPUTS) $(VIEWS_PART)/mps_part_$(1).lib \
+	$(call views_stage,$(VIEWS_TOP)/mps_top_$(1).lib,$(VIEWS_TOP_INPUTS) $(VIEWS_PG_PINS) $(VIEWS_PART)/mps_part_$(1).lib \
 	  constraints/mps_top_views.sdc $(VIEWS_TOP)/mps_top_$(1).spef,\
 	  $(VIEWS_TOP_ENV) VIEW=$(1) IN=$(VIEWS_TOP_FINAL)/mps_top.odb SDC=constraints/mps_top_views.sdc \
-	  SPEF=$(VIEWS_TOP)/mps_top_$(1).spef OUT=$(VIEWS_TOP)/mps_top_$(1).lib $(VIEWS_OPENROAD) $(VIEWS_SCRIPT))
+	  SPEF=$(VIEWS_TOP)/mps_top_$(1).spef OUT=$(VIEWS_TOP)/mps_top_$(1).lib $(VIEWS_OPENROAD) $(VIEWS_SCRIPT) && \
+	  python3 $(VIEWS_PG_PINS) $(VIEWS_TOP)/mps_top_$(1).lib)
 
 endef
 
@@ -134,9 +140,10 @@ views-check: views
 	python3 scripts/views/check_views.py --views $(VIEWS) --signoff build/signoff --platform $(VIEWS_PLATFORM) \
 	  --threads $(VIEWS_THREADS) --excerpt $(VIEWS)/views_check.txt
 
-# A copy of the views with three faults must fail on each: the top's SPEF
-# in place of the partition's, a pin left out of the top's abstract, and the
-# partition's GDS in place of the top's. The rest are links to the views.
+# A copy of the views with four faults must fail on each: the top's SPEF
+# in place of the partition's, a pin left out of the top's abstract, the
+# partition's GDS in place of the top's, and VDD as a plain input in the
+# partition's typical Liberty. The rest are links to the views.
 VIEWS_FAULTS := $(VIEWS)/selftest
 
 views-check-selftest: views
@@ -149,13 +156,16 @@ views-check-selftest: views
 	rm $(VIEWS_FAULTS)/mps_top/mps_top.lef; \
 	sed '/^  PIN scan_in\[3\]$$/,/^  END scan_in\[3\]$$/d' $(VIEWS_TOP)/mps_top.lef > $(VIEWS_FAULTS)/mps_top/mps_top.lef; \
 	ln -sf $(abspath $(VIEWS_PART))/mps_part.gds $(VIEWS_FAULTS)/mps_top/mps_top.gds; \
+	rm $(VIEWS_FAULTS)/mps_part/mps_part_typ.lib; \
+	sed 's/^\( *\)pg_pin("VDD")/\1pin("VDD")/' $(VIEWS_PART)/mps_part_typ.lib > $(VIEWS_FAULTS)/mps_part/mps_part_typ.lib; \
 	if output=$$(python3 scripts/views/check_views.py --views $(VIEWS_FAULTS) --signoff build/signoff \
 	    --platform $(VIEWS_PLATFORM) --modes func --corners slow --threads $(VIEWS_THREADS) --excerpt $(VIEWS_FAULTS)/views_check.txt 2>&1); then \
 	  echo "$$output"; echo "check_views passed the faulty views"; exit 1; \
 	fi; \
 	for line in "FAIL timing_mps_part_func_slow: exit" "warnings from 'read_spef'" \
 	    "FAIL pins mps_top: LEF and netlist differ in ['scan_in[3]']" \
-	    "gds mps_top: top cells mps_part instead of mps_top alone"; do \
+	    "gds mps_top: top cells mps_part instead of mps_top alone" \
+	    "FAIL pins mps_part: typ Liberty's pg_pin groups and LEF's supplies differ in ['VDD']"; do \
 	  grep -F "$$line" <<< "$$output" > /dev/null || { echo "$$output"; echo "check_views did not report: $$line"; exit 1; }; \
 	done
 	@echo "views-check-selftest: PASS"

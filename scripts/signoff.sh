@@ -65,7 +65,7 @@ wait "$own"
 
 # checks that read the sign-off reports
 step ir-sum make ir-sum
-step views-check make views-check
+step views-check make views-check views-check-selftest
 
 passed=$(grep -lx pass "$out"/*.step | wc -l)
 failures=$(grep -lx fail "$out"/*.step | xargs -r -n1 basename | sed 's/\.step$//' | tr '\n' ' ')

@@ -50,7 +50,7 @@ class Check:
             return None
         log.write_text(result.stdout + result.stderr)
         if result.returncode != 0:
-            tail = (result.stdout + result.stderr).strip().splitlines()[-3:]
+            tail = (result.stdout + result.stderr).strip().splitlines()[-8:]
             self.fail(f"{name}: exit {result.returncode}, log {log}: {' / '.join(tail)}")
             return None
         return result.stdout
@@ -101,7 +101,8 @@ def lef_pins(path, design):
 
 
 def liberty_pins(path):
-    return set(re.findall(r'\bpin\s*\(\s*"?([^")]+?)"?\s*\)', Path(path).read_text()))
+    found = re.findall(r'\b(pg_)?pin\s*\(\s*"?([^")]+?)"?\s*\)', Path(path).read_text())
+    return {name for kind, name in found}, {name for kind, name in found if kind}
 
 
 def check_timing(check):
@@ -152,9 +153,12 @@ def check_links(check):
         if pins - supplies != set(netlist):
             problems.append(f"LEF and netlist differ in {sorted(pins - supplies ^ set(netlist))[:4]}")
         for corner in CORNERS:
-            library = liberty_pins(folder / f"{design}_{corner}.lib")
+            library, library_supplies = liberty_pins(folder / f"{design}_{corner}.lib")
             if library != pins:
                 problems.append(f"{corner} Liberty and LEF differ in {sorted(library ^ pins)[:4]}")
+            if library_supplies != supplies:
+                problems.append(f"{corner} Liberty's pg_pin groups and LEF's supplies differ in "
+                                f"{sorted(library_supplies ^ supplies)[:4]}")
         for problem in problems:
             check.fail(f"pins {design}: {problem}")
         if not problems:
