@@ -310,6 +310,11 @@ SPEF                      ``LEVEL_slow.spef``,        One extraction with the ki
                                                       estimates of the RC corners.
 Constraints               ``LEVEL_func.sdc``,         The sign-off SDC of each mode, with the
                           ``_shift``, ``_capture``    files that it sources.
+Resolved constraints      ``LEVEL_MODE_CORNER.sdc``   Each mode's SDC as OpenSTA holds it at one
+                                                      corner (``write_sdc``), with the budgets'
+                                                      reference registers resolved. These need
+                                                      no other file, and ``make views-check``
+                                                      times with them.
 Cell list                 ``LEVEL.cells``             Every master in the final database, fill
                                                       included, for the cell-usage report.
 Source                    ``LEVEL.source``            The digest of the final database, which
@@ -331,10 +336,12 @@ Points to note when these views are used:
 * ``write_timing_model`` lists VDD and VSS as plain input pins, so
   ``make views`` rewrites them in every Liberty file of both levels as
   ``pg_pin`` groups, with a voltage map at the corner's nominal supply.
-* The SDC files source ``/opt/signoff/sdc.tcl``, the sign-off command's
-  helper, for ``at_mean_arrival``, which sets the port budgets' reference
-  register. That file is not part of this repository, so a chip flow must
-  supply it or state the reference register itself.
+* The readable SDC files source ``/opt/signoff/sdc.tcl``, the sign-off
+  command's helper, for ``at_mean_arrival``, which picks the register whose
+  clock arrives nearest the mean as the port budgets' reference. That file
+  is not part of this repository, so a chip flow takes the resolved files,
+  which name that register for each corner (the slow and fast corners can
+  pick different ones).
 * The fast corner takes the kit's SRAM view at -55 C, since the kit has none
   at -40 C.
 * The SRAM is a black box to LVS, and its timing and power are those of the

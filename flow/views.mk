@@ -126,9 +126,27 @@ define views_top_timing
 endef
 
 # Constraints of each mode, with the files that they source beside them
-views-constraints:
+#
+# These source the sign-off command's helper for the budgets' reference
+# registers, so each mode is also written resolved for each corner by
+# write_sdc, from the hand-off netlist and SPEF. views-check times with the
+# resolved files.
+views-constraints: views-handoff-top
 	$(foreach name,mps_part $(addprefix mps_part_,$(VIEWS_MODES) scan),$(call views_copy,constraints/$(name).sdc,$(VIEWS_PART)/$(name).sdc))
 	$(foreach name,mps_top $(addprefix mps_top_,$(VIEWS_MODES) scan),$(call views_copy,constraints/$(name).sdc,$(VIEWS_TOP)/$(name).sdc))
+	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_resolved,mps_part,part,$(mode),$(corner),)))
+	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+	  $(call views_resolved,mps_top,top,$(mode),$(corner),$(VIEWS_PART)/mps_part_$(corner).lib)))
+
+# $(1) design, $(2) level, $(3) mode, $(4) corner, $(5) other inputs
+define views_resolved
+	$(call views_stage,$(VIEWS)/$(1)/$(1)_$(3)_$(4).sdc,scripts/views/timing.tcl flow/$(2)/settings.tcl \
+	  $(wildcard constraints/$(1)*.sdc) $(VIEWS)/$(1)/$(1).v $(VIEWS)/$(1)/$(1)_$(4).spef $(5),\
+	  env LEVEL=$(2) CORNER=$(4) MODE=$(3) VIEWS=$(VIEWS)/$(1) PART_VIEWS=$(VIEWS_PART) PLATFORM_DIR=$(VIEWS_PLATFORM) \
+	  SOURCE_SDC=constraints/$(1)_$(3).sdc WRITE_SDC=$(VIEWS)/$(1)/$(1)_$(3)_$(4).sdc \
+	  sta -no_init -no_splash -exit -threads $(VIEWS_THREADS) scripts/views/timing.tcl)
+
+endef
 
 # Read-back
 #

@@ -108,7 +108,7 @@ def liberty_pins(path):
 def check_timing(check):
     platform = str(check.arguments.platform)
     check.say("")
-    check.say("Timing in sta: hand-off netlist, SPEF and mode SDC; sign-off figure and difference")
+    check.say("Timing in sta: hand-off netlist, SPEF and mode SDC resolved for the corner; sign-off figure and difference")
     for design, level in LEVELS.items():
         figures = signoff_figures(check, design, check.sources[design])
         unannotated = set()

@@ -1,4 +1,5 @@
-# Worst slack of one level from its hand-off netlist, SPEF and SDC, run by sta
+# Worst slack of one level from its hand-off netlist, SPEF and SDC, run by sta,
+# or with WRITE_SDC the mode's SDC resolved for one corner
 source [file join [file dirname [info script]] .. .. flow $::env(LEVEL) settings.tcl]
 set corner $::env(CORNER)
 set mode $::env(MODE)
@@ -39,7 +40,17 @@ proc read_parasitics {} {
 }
 read_parasitics
 set ::clock_tree_built 1
-captured [list read_sdc $views/${design}_$mode.sdc]
+if {[info exists ::env(WRITE_SDC)]} {
+  captured [list read_sdc $::env(SOURCE_SDC)]
+  read_parasitics
+
+  # The budgets' reference registers are resolved for this corner, so the
+  # written file needs nothing but OpenSTA.
+  write_sdc -no_timestamp $::env(WRITE_SDC).part
+  file rename -force $::env(WRITE_SDC).part $::env(WRITE_SDC)
+  exit
+}
+captured [list read_sdc $views/${design}_${mode}_$corner.sdc]
 read_parasitics
 
 report_parasitic_annotation
