@@ -172,7 +172,7 @@ Address                          Name         Access  Reset
 ===============================  ===========  ======  =================================
 ``0x0000``                       ID           RO      ``0x4d50_5301``
 ``0x0004``                       CTRL         RW      ``0x0000_0000``
-``0x0008``                       STATUS       RO/W1C  ``0x0000_0001`` during clearing
+``0x0008``                       STATUS       RO/W1C  ``0x0000_0000``
 ``0x000c``                       DRAIN_DELAY  RW      ``0x0000_0010``
 ``0x0010``                       FRAME        RO      ``0x0000_0000``
 ``0x1000 + 4*m``, m = 0 to 63    GROUP[m]     RW      ``0x05ff_f000``
@@ -194,7 +194,10 @@ STATUS
 ======  ============  ============================================================
 Bits    Field         Function
 ======  ============  ============================================================
-0       CLEARING      The banks are being cleared after a core reset.
+0       CLEARING      The banks are being cleared after a core reset. An access
+                      offered in the clearing waits until the core side opens,
+                      which is after the clearing has ended, so a read on
+                      AXI4-Lite always returns 0 here.
 1       DRAINING      A drain is running.
 2       FRAME_END     A marker has been taken and its drain has not ended.
 3       MARKER_HELD   A second marker is held for the next drain.
@@ -276,6 +279,19 @@ requests have no request credit, and a grant waits as the allocation below
 decides. Each bank issues one entry a cycle, in the order in which they were
 queued, so an entry that meets others in its queue is written later than E13.
 Same-word requests binned at one edge are merged into one entry.
+
+Each lane has 8 credits in the spine, one for each entry of its lane FIFO.
+A transfer takes one at its edge, and it counts again from the edge after
+the event's lookup (E3 when the lookup does not wait). ``lane_ready`` is set
+at each edge from the credits left after that edge, so it falls only at an
+edge at which the lane took its last credit. Each request stream has 4
+credits, the depth of its spine buffer. A request that leaves the lookup
+register at edge X gives its credit back for a request leaving at X + 4 when
+its grant does not wait, and a lookup right behind another needs a credit
+left on both streams of its lane. A lane that offers an event in every cycle
+therefore fills its FIFO even when nothing else uses its pools and banks.
+From then on it takes five events in every six cycles, and ``lane_ready`` is
+low in one cycle of every six.
 
 Crossbar allocation
 ~~~~~~~~~~~~~~~~~~~
@@ -388,6 +404,12 @@ same word                              at A0 + 4 or earlier reads the old word.
                                        word, like every later one.
 MAP write against a lookup of another  Both proceed.
 word
+MAP read against a lookup, or GROUP    Both proceed. A MAP read uses the second
+read against binning                   port of the map SRAM and a GROUP read a
+                                       read port of its own, so no lookup or
+                                       binning waits, and the read is answered
+                                       after the time in "Register access"
+                                       with the word last written.
 GROUP write during traffic             Requests binned at A0 + 5 or earlier use
                                        the old word, later ones the new word.
 GROUP or MAP write during a drain      Applies to the next frame. The drain does
@@ -411,6 +433,10 @@ STATUS write of 1 against a new        The bit is cleared at A0 + 3 and an event
 DRAIN_WAITED or OVERRUN event          at that same edge wins. OVERRUN stays set
                                        for a marker dropped at A0 + 1 or later,
                                        and is cleared for one dropped at A0.
+                                       DRAIN_WAITED is set at S + 1 of a drain
+                                       that waited, so it stays set for A0 of
+                                       S - 2 or earlier and is cleared for
+                                       S - 1 or later.
 Register access during a drain         Answered as usual. STATUS, FRAME and
                                        CTRL show the running drain.
 Register access during the clearing    Waits with AWREADY and ARREADY low until
@@ -463,7 +489,12 @@ Reset                  Effect
                        configuration, count or drain changes.
 Both                   Both effects. ``axil_clk`` stops 2 ``clk`` cycles after
                        both are asserted and runs again 3 to 5 ``clk`` cycles
-                       after the first of them is released.
+                       after the first of them is released. With edge a
+                       counted from the later fall, ``axil_phase`` still
+                       toggles at edges a and a + 1 and is low from edge
+                       a + 2. It rises again at edge 5 after ``rst_n`` rises
+                       or at edge 3 after ``axil_rst_n`` rises, whichever
+                       comes first.
 =====================  ============================================================
 
 The handshake outputs in each cycle around a reset are these. Edge a is the

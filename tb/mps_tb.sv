@@ -144,6 +144,7 @@ module mps_tb;
   int script_pixel [LANES][$];
   int script_time [LANES][$];
   longint script_after [LANES];
+  int script_gap [LANES];
   int time_low = 0;
   int time_high = 4095;
   bit edge_times = 0;
@@ -188,6 +189,11 @@ module mps_tb;
   bit special_mp [MACRO_PIXELS];
   bit rewrite_check_on = 0;
 
+  // GROUP writes under traffic: one stream in each partition, kept out of the model
+  localparam int RACE_PIXEL = 300;
+  bit group_race_on = 0;
+  longint race_transfer_edge [4][64];
+
   // ------------------------------------------------------------------
   // Monitor state
 
@@ -206,8 +212,13 @@ module mps_tb;
   bit r_waiting = 0;
   logic [1:0] held_bresp = '0;
   logic [33:0] held_r = '0;
-  int phase_hold = 8;
   logic previous_phase = 1'b0;
+  bit both_low_before = 0;
+  bit core_pin_before = 1;
+  bit axil_pin_before = 1;
+  longint divider_stop_cycle = -1;
+  longint divider_restart_cycle = -1;
+  int divider_restarts = 0;
   bit stream_waiting = 0;
   logic [80:0] held_beat = '0;
   bit stray_reported = 0;
@@ -248,6 +259,8 @@ module mps_tb;
   longint w_edge = -1;
   longint ar_edge = -1;
   bit port_checks_on = 0;
+  logic [7:0] ready_before = '0;
+  longint ready_low_samples = 0;
 
   // ------------------------------------------------------------------
   // Clock and the per-cycle loop. Outputs are sampled at the falling edge,
@@ -266,6 +279,7 @@ module mps_tb;
     foreach (lane_rate[i]) begin
       lane_rate[i] = 0;
       script_after[i] = 0;
+      script_gap[i] = 0;
       pixel_base[i] = 0;
       pixel_span[i] = 1;
       divert_on[i] = 0;
@@ -358,13 +372,36 @@ module mps_tb;
     end
   endfunction
 
-  // The divider stops only while both resets are asserted
+  // The divider stops only while both resets are asserted. axil_phase still
+  // toggles at the first two edges after the later fall, is low from the
+  // third, and rises again at edge 5 after rst_n rises or edge 3 after
+  // axil_rst_n rises, whichever comes first.
   function automatic void check_phase();
-    if (!rst_n && !axil_rst_n) begin
-      phase_hold = 6;
-    end else if (phase_hold > 0) begin
-      phase_hold--;
-    end else if (axil_phase == previous_phase) begin
+    bit both_low;
+    longint due;
+    both_low = !rst_n && !axil_rst_n;
+    if (both_low && !both_low_before) begin
+      divider_stop_cycle = cycle + 3;
+      divider_restart_cycle = -1;
+    end
+    if (divider_stop_cycle >= 0) begin
+      due = -1;
+      if (rst_n && !core_pin_before) due = cycle + 5;
+      if (axil_rst_n && !axil_pin_before) due = cycle + 3;
+      if (due >= 0 && (divider_restart_cycle < 0 || due < divider_restart_cycle)) divider_restart_cycle = due;
+    end
+    both_low_before = both_low;
+    core_pin_before = rst_n;
+    axil_pin_before = axil_rst_n;
+
+    if (divider_stop_cycle >= 0 && cycle >= divider_stop_cycle
+        && (divider_restart_cycle < 0 || cycle < divider_restart_cycle)) begin
+      if (axil_phase !== 1'b0) fail("axil_phase high while the divider must be stopped");
+    end else if (divider_stop_cycle >= 0 && cycle == divider_restart_cycle) begin
+      if (axil_phase !== 1'b1) fail("the divider did not restart at its edge after the first reset release");
+      divider_stop_cycle = -1;
+      divider_restarts++;
+    end else if (axil_phase === previous_phase) begin
       fail("axil_phase did not alternate");
     end
     previous_phase = axil_phase;
@@ -476,6 +513,14 @@ module mps_tb;
       fail($sformatf("lane_ready 0x%02h in the second cycle after a drain ended, expected 0xff", lane_ready));
     end
 
+    // Credits are taken only by transfers, so while the lanes are open a
+    // lane_ready falls only at an edge at which that lane took an event.
+    if (!closed && (ready_before & ~lane_ready & ~lane_fire) != 0) begin
+      fail($sformatf("lane_ready fell from 0x%02h to 0x%02h without a transfer on those lanes", ready_before, lane_ready));
+    end
+    ready_before = closed ? 8'h00 : lane_ready;
+    if (!closed && lane_ready != 8'hff) ready_low_samples++;
+
     lane_fire = rst_n ? (lane_valid & lane_ready) : 8'h00;
     for (int lane = 0; lane < LANES; lane++) begin
       if (!lane_fire[lane]) continue;
@@ -490,6 +535,9 @@ module mps_tb;
         if (cycle != timed_transfer[lane]) begin
           fail($sformatf("lane %0d: timed event transferred at cycle %0d, expected %0d", lane, cycle, timed_transfer[lane]));
         end
+      end else if (group_race_on && lane % 2 == 0 && pixel == RACE_PIXEL) begin
+        // raced against a GROUP write, checked after the drain
+        if (time_value >= 64 && time_value < 128) race_transfer_edge[lane / 2][time_value - 64] = cycle + 1;
       end else if (divert_on[lane] && pixel == divert_pixel[lane]) begin
         record_diverted(lane, time_value);
       end else begin
@@ -862,6 +910,7 @@ module mps_tb;
         lane_valid[lane] = 1'b1;
         lane_pixel[9 * lane +: 9] = 9'(script_pixel[lane].pop_front());
         lane_time[12 * lane +: 12] = 12'(script_time[lane].pop_front());
+        if (script_gap[lane] > 0) script_after[lane] = cycle + script_gap[lane];
       end else if (lane_rate[lane] > 0 && random_below(100) < lane_rate[lane]) begin
         pixel = pixel_base[lane] + random_below(pixel_span[lane]);
         lane_valid[lane] = 1'b1;
@@ -1195,6 +1244,8 @@ module mps_tb;
   longint result_empty_edge = 0;
   bit result_late = 0;
   longint result_start = 0;
+  int scenario_status_offset = 0;
+  int result_status_offset = 0;
 
   initial begin
     forever begin
@@ -1446,6 +1497,8 @@ module mps_tb;
     serve_axi_wait(answer, response, data);
     if (answer != ANSWER_TAKEN || response != RESP_OKAY) begin
       fail($sformatf("%s 0x%04h: answer %0d response %b", write ? "write" : "read", address, answer, response));
+    end else if (!write && known && data != value) begin
+      fail($sformatf("read 0x%04h: 0x%08h, expected 0x%08h", address, data, value));
     end else if (answer_rise_cycle - request_beat_cycle != 2 * expected) begin
       fail($sformatf("%s 0x%04h answered %0d clk cycles after its last beat, expected %0d axil_clk cycles",
                      write ? "write" : "read", address, answer_rise_cycle - request_beat_cycle, expected));
@@ -1522,6 +1575,13 @@ module mps_tb;
     test_mode = 1'b0;
     step(3);
     $display("test %s, clock period %0.3f ns", test_name, period_ns);
+
+    // Both pins fell before the first clk edge, which the loop counts as
+    // cycle 0, so the divider is stopped from cycle 2 on.
+    both_low_before = 1;
+    core_pin_before = 0;
+    axil_pin_before = 0;
+    divider_stop_cycle = 2;
     checks_on = 1;
     step(9);
     port_model_reset();
@@ -1623,6 +1683,7 @@ module mps_tb;
   function automatic void finish_run();
     if (model.pending.size() != 0) fail($sformatf("%0d frames still expected at the end", model.pending.size()));
     $display("FIGURE cycles %0d", cycle);
+    $display("open lanes not ready in %0d samples", ready_low_samples);
     $display("summary: %0d events accepted, %0d markers (%0d dropped), %0d frames checked, %0d errors",
              accepted_total, markers_seen, markers_dropped, frames_checked, error_count);
     if (error_count == 0 && frames_checked > 0) begin
@@ -1963,12 +2024,34 @@ module mps_tb;
 
   // ------------------------------------------------------------------
   // Reset sweeps. kind 0: rst_n alone, 1: axil_rst_n alone,
-  // 2: both, rst_n released first, 3: both released together.
+  // 2: both, rst_n released first, 3: both released together,
+  // 4: both, axil_rst_n asserted first and released first, or with a
+  // stagger asserted two edges before rst_n and released after it.
 
   task automatic serve_pulse_reset(int kind, bit stagger = 0);
     first_core_assert = -1;
     first_axil_assert = -1;
     if (kind == 3) release_phase_count[2][axil_phase]++;
+    if (kind == 4) begin
+      busy_at_axil_assert = axi_busy;
+      axil_rst_n = 1'b0;
+      first_axil_assert = cycle;
+      step(1 + stagger);
+      core_reset_assert();
+      first_core_assert = cycle;
+      if (stagger) begin
+        step(6);
+        core_reset_release();
+        step(1);
+        axil_reset_release();
+      end else begin
+        step(7);
+        axil_reset_release();
+        step(1);
+        core_reset_release();
+      end
+      return;
+    end
     if (kind != 1) begin
       core_reset_assert();
       first_core_assert = cycle;
@@ -2029,14 +2112,25 @@ module mps_tb;
   endfunction
 
   // Targets of a sweep: 0 map write, 1 DRAIN_DELAY write, 2 GROUP write,
-  // 3 map read, 4 ID read, 5 GROUP read. Map targets are on the given lane.
+  // 3 map read, 4 ID read, 5 GROUP read, 6 CTRL write, 7 STATUS write,
+  // 8 unmapped write, 9 DRAIN_DELAY write with a partial strobe. Map targets
+  // are on the given lane.
+  localparam int TARGET_PARTIAL = 9;
+
   function automatic logic [15:0] sweep_target(int target, int lane, int offset);
     case (target)
       0, 3: return map_address(lane, 400 + offset);
-      1: return ADDR_DRAIN_DELAY;
+      1, TARGET_PARTIAL: return ADDR_DRAIN_DELAY;
       2, 5: return group_address((7 * offset + lane) % 64);
+      6: return ADDR_CTRL;
+      7: return ADDR_STATUS;
+      8: return 16'h2000 + 16'(4 * offset);
       default: return ADDR_ID;
     endcase
+  endfunction
+
+  function automatic bit sweep_write(int target);
+    return target < 3 || target > 5;
   endfunction
 
   // A reset of the given kind in each cycle of one access. The outcome
@@ -2060,14 +2154,23 @@ module mps_tb;
     bit done;
     bit taken;
     bit okay;
+    bit refused;
+    logic [3:0] strobe;
+    logic [1:0] expected;
     longint beat;
     int core_k;
     int axil_k;
+    int ready_edge;
+    int cycles_to_answer;
 
-    write = target < 3;
+    write = sweep_write(target);
     core = kind != 1;
     axil = kind != 0;
-    access_length(write, sweep_target(target, lane, 0), length);
+    strobe = target == TARGET_PARTIAL ? 4'h7 : 4'hf;
+
+    // the length of a DRAIN_DELAY write stands for every local register,
+    // because the measuring write does not go through the model
+    access_length(write, target > 5 ? ADDR_DRAIN_DELAY : sweep_target(target, lane, 0), length);
     $display("cycle %0d: kind %0d target %0d lane %0d, sweep over %0d cycles", cycle, kind, target, lane, length + 3);
 
     for (int offset = 0; offset <= length + 2; offset++) begin
@@ -2083,8 +2186,17 @@ module mps_tb;
       new_value = target == 1 ? 32'(600 + offset) : (target == 2 ? {5'b0, random_word()} & 32'h07ff_ffff : random_word());
       if (new_value == old_value) new_value = ~old_value & (target == 2 ? 32'h07ff_ffff : 32'hffff_ffff);
 
+      // CTRL keeps the phase that the lookups use, which a core reset sets to 0
+      if (target == 6) new_value = {new_value[31:2], core ? 1'b0 : model.phase, !model.alt_enable};
+
+      // A partial strobe is refused by the AXI4-Lite side alone, after one
+      // axil_clk cycle, so it is answered SLVERR whatever rst_n does.
+      refused = strobe != 4'hf || !histogram_model::mapped({address[15:2], 2'b00});
+      ready_edge = strobe != 4'hf ? -1000 : answer_ready_edge(address, write);
+      cycles_to_answer = strobe != 4'hf ? 1 : answer_cycles(address, write);
+
       // start the access, then the reset in its offset-th cycle
-      axi_start(write, address, new_value, 4'hf);
+      axi_start(write, address, new_value, strobe);
       step(offset);
       pulse_reset(kind, offset % 2);
       axi_wait(answer, response, data);
@@ -2103,21 +2215,22 @@ module mps_tb;
         done = (!core || core_k >= CONFIG_EDGE) && (!axil || axil_k >= 2);
       end
       if (axil && beat >= 0 && axil_k >= 0) begin
-        taken = axil_k >= 2 * answer_cycles(address, write) + 2 && (!core || core_k >= answer_ready_edge(address, write));
+        taken = axil_k >= 2 * cycles_to_answer + 2 && (!core || core_k >= ready_edge);
       end else if (axil) begin
         taken = !busy_at_axil_assert;
       end else begin
         taken = 1;
       end
-      okay = !(core && beat >= 0 && core_k >= 0 && core_k < answer_ready_edge(address, write));
+      okay = !(core && beat >= 0 && core_k >= 0 && core_k < ready_edge);
+      expected = okay && !refused ? RESP_OKAY : RESP_SLVERR;
 
       if (taken && answer != ANSWER_TAKEN) begin
         fail($sformatf("kind %0d offset %0d: access to 0x%04h lost (k %0d/%0d)", kind, offset, address, core_k, axil_k));
       end else if (!taken && answer != ANSWER_ABORTED) begin
         fail($sformatf("kind %0d offset %0d: access to 0x%04h answered through axil_rst_n (k %0d/%0d)", kind, offset, address, core_k, axil_k));
-      end else if (taken && response != (okay ? RESP_OKAY : RESP_SLVERR)) begin
+      end else if (taken && response != expected) begin
         fail($sformatf("kind %0d offset %0d: access to 0x%04h answered %b, expected %b (k %0d)", kind, offset, address,
-                       response, okay ? RESP_OKAY : RESP_SLVERR, core_k));
+                       response, expected, core_k));
       end else if (taken && response != RESP_OKAY && data != 0) begin
         fail("SLVERR read with data");
       end
@@ -2135,7 +2248,7 @@ module mps_tb;
           reg_check(address);
         end else begin
           // a write taken before a core reset is undone by it
-          if (done && !(core && beat >= 0 && core_k >= 0)) void'(model.write_register(address, new_value, 4'hf));
+          if (done && !(core && beat >= 0 && core_k >= 0)) void'(model.write_register(address, new_value, strobe));
           reg_check(address);
         end
       end
@@ -2166,19 +2279,38 @@ module mps_tb;
   // Every kind of access, and a MAP write into each partition, meets the
   // reset in each of its cycles. Lanes 0, 3, 4 and 7 lie in partitions 0 to 3.
   task automatic sweep_all(int kind);
+    if (kind == 4) begin
+      sweep_both_first(kind);
+      return;
+    end
     foreach (sweep_lanes[p]) sweep_resets(kind, 0, sweep_lanes[p]);
     sweep_resets(kind, 1, 0);
 
     // GROUP words that stay in force must not change under traffic, whose
-    // counts the model takes at the transfer
-    if (kind == 1) begin
-      stop_traffic();
-      sweep_resets(kind, 2, 0);
-      set_traffic(40, 0, 16);
-    end
+    // counts the model takes at the transfer. Under a core reset the frame
+    // is lost anyway.
+    if (kind == 1) stop_traffic();
+    sweep_resets(kind, 2, 0);
+    if (kind == 1) set_traffic(40, 0, 16);
     sweep_resets(kind, 3, sweep_lanes[random_below(4)]);
     sweep_resets(kind, 4, 0);
     sweep_resets(kind, 5, 0);
+    if (kind < 2) begin
+      for (int target = 6; target <= TARGET_PARTIAL; target++) sweep_resets(kind, target, 0);
+    end else if (kind == 3) begin
+      sweep_resets(kind, 6, 0);
+      sweep_resets(kind, 7, 0);
+    end
+  endtask
+
+  // axil_rst_n ahead of rst_n: the register writes of every kind, and a
+  // MAP write and read at either end of the spine
+  task automatic sweep_both_first(int kind);
+    sweep_resets(kind, 0, 0);
+    sweep_resets(kind, 0, 7);
+    for (int target = 1; target <= TARGET_PARTIAL; target++) begin
+      if (sweep_write(target) || target == 3) sweep_resets(kind, target, target == 3 ? 4 : 0);
+    end
   endtask
 
   // Markers met by a core reset: one in its last cycle or at the first two
@@ -2247,10 +2379,12 @@ module mps_tb;
   endtask
 
   task automatic test_both_resets();
+    watchdog_cycles = 360000;
     bring_up();
     reset_traffic();
     sweep_all(2);
     sweep_all(3);
+    sweep_all(4);
     step(200);
     send_marker();
     while (beat_index < 300) step(1);
@@ -2265,6 +2399,7 @@ module mps_tb;
              release_phase_count[0][0], release_phase_count[0][1],
              release_phase_count[1][0], release_phase_count[1][1],
              release_phase_count[2][0], release_phase_count[2][1]);
+    $display("divider stops and restarts compared: %0d", divider_restarts);
     if (release_phase_count[1][0] < 2 || release_phase_count[1][1] < 2) fail("staggered releases missed a divider phase");
     if (release_phase_count[2][0] == 0 || release_phase_count[2][1] == 0) fail("joint resets missed a divider phase");
   endtask
@@ -2389,9 +2524,79 @@ module mps_tb;
       for (int k = 0; k < 8; k++) begin
         reg_write(map_address(random_below(8), random_below(16)),
                   map_word(random_destination(), random_destination(), random_destination(), random_destination()));
+        if (k % 2 == 0) reg_write(group_address(random_below(64)), group_word(random_below(2048), 4095, random_below(6)));
       end
       sink_mode = 0;
       wait_drained();
+    end
+    group_writes_in_traffic();
+  endtask
+
+  // One event every other cycle on lane 0 of each partition, times 64 to
+  // 127, to a macro-pixel of its own, with the other lanes busy elsewhere.
+  // Nothing delays these events, so each is binned at E9, and a GROUP write
+  // that moves the range from 0 to 64 sends an event to bin t - 64 exactly
+  // when E0 >= A0 - 3, and to bin t before.
+  task automatic group_writes_in_traffic();
+    int race_mp [4];
+    longint write_edge [4];
+    logic [7:0] dest [4];
+    int old_count;
+    int new_count;
+    bit expect_new;
+    stop_traffic();
+    for (int i = 0; i < 4; i++) begin
+      race_mp[i] = 16 * i + 3 + 2 * random_below(6);
+      special_mp[race_mp[i]] = 1;
+      reg_write(group_address(race_mp[i]), group_word(0, 4095, 0));
+      reg_write(map_address(2 * i, RACE_PIXEL), map_word(destination(1, race_mp[i]), 8'h00, destination(1, race_mp[i]), 8'h00));
+    end
+    for (int l = 1; l < LANES; l += 2) begin
+      for (int pixel = 0; pixel < 16; pixel++) begin
+        foreach (dest[k]) begin
+          do dest[k] = random_destination(); while (special_mp[dest[k][5:0]]);
+        end
+        reg_write(map_address(l, pixel), map_word(dest[0], dest[1], dest[2], dest[3]));
+      end
+      lane_rate[l] = 40;
+      pixel_base[l] = 0;
+      pixel_span[l] = 16;
+    end
+
+    group_race_on = 1;
+    for (int i = 0; i < 4; i++) begin
+      script_gap[2 * i] = 2;
+      for (int k = 0; k < 64; k++) begin
+        script_pixel[2 * i].push_back(RACE_PIXEL);
+        script_time[2 * i].push_back(64 + k);
+      end
+    end
+    step(16);
+    for (int i = 0; i < 4; i++) begin
+      reg_write(group_address(race_mp[i]), group_word(64, 4095, 0));
+      write_edge[i] = aw_edge > w_edge ? aw_edge : w_edge;
+      step(random_below(4));
+    end
+    stop_traffic();
+    group_race_on = 0;
+    foreach (script_gap[l]) script_gap[l] = 0;
+    end_frame();
+
+    for (int i = 0; i < 4; i++) begin
+      old_count = 0;
+      new_count = 0;
+      for (int k = 0; k < 64; k++) begin
+        expect_new = race_transfer_edge[i][k] >= write_edge[i] - 3;
+        if (got[race_mp[i]][64 + k] + got[race_mp[i]][k] != 1 || got[race_mp[i]][k] != 32'(expect_new)) begin
+          fail($sformatf("GROUP %0d written at A0 %0d: event at E0 %0d counted %0d in bin %0d and %0d in bin %0d",
+                         race_mp[i], write_edge[i], race_transfer_edge[i][k], got[race_mp[i]][64 + k], 64 + k,
+                         got[race_mp[i]][k], k));
+        end
+        if (got[race_mp[i]][k] != 0) new_count++;
+        else old_count++;
+      end
+      $display("GROUP %0d written under traffic: %0d events with the old word, %0d with the new", race_mp[i], old_count, new_count);
+      special_mp[race_mp[i]] = 0;
     end
   endtask
 
@@ -2525,6 +2730,8 @@ module mps_tb;
     wait_drained();
     status_check(32'h0000_0100, 32'h0, "after one event and DRAIN_DELAY 16");
 
+    full_rate_lane();
+
     // markers in a stalled drain: one held, one dropped
     set_traffic(50, 0, 16);
     reg_write(ADDR_DRAIN_DELAY, 32'd5);
@@ -2570,6 +2777,13 @@ module mps_tb;
     reg_write(ADDR_DRAIN_DELAY, 32'd0);
     set_traffic(100, 0, 16);
     step(300);
+
+    // MAP reads of words being looked up and GROUP reads of macro-pixels
+    // being binned take the usual time
+    for (int k = 0; k < 8; k++) begin
+      answer_time_check(0, map_address(k, random_below(16)), 5);
+      answer_time_check(0, group_address(random_below(16) + 32 * (k % 2) + k), 4);
+    end
     end_frame();
     step(20);
     stop_traffic();
@@ -2587,6 +2801,36 @@ module mps_tb;
     marker_at_last_beat(0);
     marker_at_last_beat(1);
     access_in_clearing();
+  endtask
+
+  // One lane at full rate on otherwise idle banks, with both destinations
+  // used and then one. A request credit comes back four edges after it was
+  // taken, and a lookup right behind another needs a credit left on both
+  // streams, so one lookup in six waits a cycle. Once the lane FIFO has
+  // filled, lane_ready is low in one cycle of every six.
+  task automatic full_rate_lane();
+    longint first_low;
+    int transfers;
+    reg_write(map_address(6, 200), map_word(destination(1, 50), destination(2, 51), destination(1, 50), destination(2, 51)));
+    reg_write(map_address(6, 201), map_word(destination(3, 52), 8'h00, destination(3, 52), 8'h00));
+    for (int pixel = 200; pixel < 202; pixel++) begin
+      for (int k = 0; k < 160; k++) begin
+        script_pixel[6].push_back(pixel);
+        script_time[6].push_back(random_below(4096));
+      end
+      while (lane_ready[6]) step(1);
+      first_low = cycle;
+      transfers = 0;
+      while (script_pixel[6].size() > 12) begin
+        if (lane_ready[6] != ((cycle - first_low) % 6 != 0)) begin
+          fail($sformatf("full-rate lane: lane_ready %0d at %0d cycles after it first fell", lane_ready[6], cycle - first_low));
+        end
+        if (lane_fire[6]) transfers++;
+        step(1);
+      end
+      $display("full-rate lane: %0d transfers in %0d cycles after the FIFO filled", transfers, cycle - first_low);
+      stop_traffic();
+    end
   endtask
 
   task automatic write_read_pairs();
@@ -2691,6 +2935,11 @@ module mps_tb;
     step(4);
     core_reset_release();
     step(300);
+
+    // STATUS asked for in the clearing is read once the clearing is over,
+    // so CLEARING reads as 0
+    status_check(32'hffff_ffff, 32'h0, "read offered in the clearing");
+    if (cycle < lanes_open_cycle) fail("STATUS read in the clearing answered before the port opened");
     reg_check(ADDR_ID);
     reg_check(ADDR_DRAIN_DELAY);
     wait_lanes_open();
@@ -3051,6 +3300,8 @@ module mps_tb;
     int word [$];
     bit merged;
     int bank_index;
+    longint drain_start;
+    longint status_edge;
 
     foreach (lanes[i]) begin
       if (!probe_loaded[lanes[i]][pixels[i]]) begin
@@ -3134,26 +3385,6 @@ module mps_tb;
       word.push_back(int'(requests[i].dest[3:1]) * 64 + bin_with(requests[i].time_value, used) / 2);
     end
 
-    foreach (lanes[i]) begin
-      timed_lane[lanes[i]] = 1;
-      timed_transfer[lanes[i]] = start - 1;
-      script_after[lanes[i]] = start - 1;
-      script_pixel[lanes[i]].push_back(pixels[i]);
-      script_time[lanes[i]].push_back(times[lanes[i]]);
-    end
-    if (marker_edge > 0) begin
-      while (cycle < start + marker_edge - 1) step(1);
-      marker_request = 1;
-    end
-    if (raced >= 0) timed_write(group_address(race_mp), new_group, beat_edge);
-    while (cycle < start + 20) step(1);
-    foreach (lanes[i]) begin
-      if (timed_lane[lanes[i]]) begin
-        fail($sformatf("lane %0d: timed event never transferred", lanes[i]));
-        timed_lane[lanes[i]] = 0;
-      end
-    end
-
     // Entries of one bank issue one a cycle, two edges after their binning at
     // the earliest, and are written two edges after that. Same-word
     // requests binned at one edge merge into one entry.
@@ -3174,6 +3405,42 @@ module mps_tb;
       end
     end
     empty_edge = last_write + 1;
+
+    // A STATUS write of 1 to DRAIN_WAITED placed near the drain start S of a
+    // drain that waits, on the wanted edge from S or on its neighbour when
+    // that is no axil_clk edge
+    status_edge = -1;
+    result_status_offset = 0;
+    if (scenario_status_offset != 0 && marker_edge > 0) begin
+      drain_start = start + marker_edge + (int'(model.drain_delay) > DRAIN_MIN_WAIT ? int'(model.drain_delay) : DRAIN_MIN_WAIT);
+      if (empty_edge + DRAIN_IDLE_WAIT > drain_start) drain_start = empty_edge + DRAIN_IDLE_WAIT;
+      status_edge = drain_start + scenario_status_offset;
+      if (!axil_edge_at(status_edge)) status_edge = drain_start + (scenario_status_offset == -2 ? -3 : -2);
+      result_status_offset = int'(status_edge - drain_start);
+    end
+    scenario_status_offset = 0;
+
+    foreach (lanes[i]) begin
+      timed_lane[lanes[i]] = 1;
+      timed_transfer[lanes[i]] = start - 1;
+      script_after[lanes[i]] = start - 1;
+      script_pixel[lanes[i]].push_back(pixels[i]);
+      script_time[lanes[i]].push_back(times[lanes[i]]);
+    end
+    if (marker_edge > 0) begin
+      while (cycle < start + marker_edge - 1) step(1);
+      marker_request = 1;
+    end
+    if (raced >= 0) timed_write(group_address(race_mp), new_group, beat_edge);
+    else if (status_edge >= 0) timed_write(ADDR_STATUS, 32'h0000_0100, status_edge);
+    while (cycle < start + 20) step(1);
+    foreach (lanes[i]) begin
+      if (timed_lane[lanes[i]]) begin
+        fail($sformatf("lane %0d: timed event never transferred", lanes[i]));
+        timed_lane[lanes[i]] = 0;
+      end
+    end
+
   endtask
 
   // Candidate a ahead of candidate c in the order that starts at rotation
@@ -3332,6 +3599,39 @@ module mps_tb;
     wait_drained();
   endtask
 
+  // DRAIN_WAITED is set at S + 1. A clear landing at A0 + 3 on that edge or
+  // before it leaves the bit set, and one landing after it clears it.
+  task automatic waited_clear_race(int part);
+    int lanes[$];
+    int pixels[$];
+    longint empty_edge;
+    longint start;
+    longint due;
+    bit late;
+    bit covered [3];
+    int wanted;
+    covered = '{0, 0, 0};
+    for (int round = 0; round < 12 && !(covered[0] && covered[1] && covered[2]); round++) begin
+      wanted = -3;
+      while (wanted < -1 && covered[wanted + 3]) wanted++;
+      lanes.delete();
+      pixels.delete();
+      lanes.push_back(random_below(LANES));
+      pixels.push_back(17 * random_choice(part));
+      scenario_status_offset = wanted;
+      run_probe(lanes, pixels, random_below(8), -1, 3, empty_edge, late, start);
+      due = start + 3 + DRAIN_MIN_WAIT;
+      if (empty_edge + DRAIN_IDLE_WAIT > due) due = empty_edge + DRAIN_IDLE_WAIT;
+      if (model.pending.size() != 1) fail("DRAIN_WAITED race: the marker was not taken");
+      else model.pending[0].first_beat_due = due + FIRST_BEAT;
+      wait_drained();
+      status_check(32'h0000_0100, result_status_offset <= -2 ? 32'h0000_0100 : 32'h0,
+                   $sformatf("after a clear landing at S%0d", result_status_offset + LOCAL_EDGE));
+      covered[result_status_offset + 3] = 1;
+    end
+    if (!(covered[0] && covered[1] && covered[2])) fail("DRAIN_WAITED race: not every clear edge was reached");
+  endtask
+
   task automatic test_allocator();
     int missing;
     bring_up();
@@ -3358,6 +3658,7 @@ module mps_tb;
         end
         closing_probe(part, 0);
       end
+      waited_clear_race(epoch + 1);
     end
     missing = 0;
     foreach (second_slot_late[p, l, half, c]) begin
