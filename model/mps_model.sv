@@ -161,6 +161,7 @@ package mps_model;
 
     // configuration as the block holds it
     logic [31:0] map [LANES][PIXELS];
+    bit map_written [LANES][PIXELS];
     logic [31:0] group [MACRO_PIXELS];
     bit alt_enable;
     bit phase;
@@ -178,7 +179,10 @@ package mps_model;
     frame_record pending [$];
 
     function new();
-      foreach (map[l, w]) map[l][w] = '0;
+      foreach (map[l, w]) begin
+        map[l][w] = '0;
+        map_written[l][w] = 0;
+      end
       core_reset();
     endfunction
 
@@ -295,6 +299,7 @@ package mps_model;
         group[(word_address - 16'h1000) >> 2] = {5'b0, data[26:0]};
       end else if (word_address >= 16'h4000) begin
         map[(word_address - 16'h4000) >> 11][((word_address - 16'h4000) >> 2) & 511] = data;
+        map_written[(word_address - 16'h4000) >> 11][((word_address - 16'h4000) >> 2) & 511] = 1;
       end
       return RESP_OKAY;
     endfunction
@@ -319,7 +324,9 @@ package mps_model;
       end else if (word_address >= 16'h1000 && word_address < 16'h1100) begin
         data = group[(word_address - 16'h1000) >> 2];
       end else begin
+        // a word never written holds whatever the SRAM came up with
         data = map[(word_address - 16'h4000) >> 11][((word_address - 16'h4000) >> 2) & 511];
+        known = map_written[(word_address - 16'h4000) >> 11][((word_address - 16'h4000) >> 2) & 511];
       end
       return RESP_OKAY;
     endfunction
