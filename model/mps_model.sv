@@ -129,6 +129,7 @@ package mps_model;
     int frame_number;
     bit phase;
     longint marker_cycle;
+    longint last_event_cycle;
     int drain_delay;
     longint first_beat_due;
 
@@ -137,6 +138,7 @@ package mps_model;
       frame_number = 0;
       phase = 0;
       marker_cycle = 0;
+      last_event_cycle = 0;
       drain_delay = 0;
       first_beat_due = -1;
     endfunction

@@ -250,6 +250,7 @@ module mps_tb;
   longint reopen_cycle = -1;
   bit marker_near_reopen = 0;
   bit timed_lane [LANES];
+  int timed_more [LANES];
   longint timed_transfer [LANES];
   longint axil_release_cycle = 0;
   longint first_core_assert = -1;
@@ -285,6 +286,7 @@ module mps_tb;
       divert_on[i] = 0;
       divert_pixel[i] = 0;
       timed_lane[i] = 0;
+      timed_more[i] = 0;
       timed_transfer[i] = 0;
       transfer_cycle[i] = 0;
     end
@@ -363,6 +365,7 @@ module mps_tb;
       markers_dropped++;
       return;
     end
+    model.pending[$].last_event_cycle = last_transfer_cycle;
     wait_cycles = int'(model.drain_delay) > DRAIN_MIN_WAIT ? int'(model.drain_delay) : DRAIN_MIN_WAIT;
     if (model.pending.size() == 1 && (marker_cycle - last_transfer_cycle > 600 || last_transfer_cycle < core_release_cycle)) begin
       // a marker in the clearing waits for its end
@@ -452,6 +455,12 @@ module mps_tb;
         fail($sformatf("first beat %0d cycles after the marker, DRAIN_DELAY is %0d",
                        cycle - frame.marker_cycle, frame.drain_delay));
       end
+
+      // The block is empty at E12 at the earliest, for an event whose
+      // requests are all dropped, so S >= E0 + 22 for the frame's last event.
+      if (cycle < frame.last_event_cycle + 1 + 22 + FIRST_BEAT) begin
+        fail($sformatf("first beat %0d cycles after the frame's last event", cycle - frame.last_event_cycle));
+      end
     end
     if (m_axis_tuser != frame.beat_user()) begin
       fail($sformatf("beat %0d: tuser 0x%04h, expected 0x%04h (frame %0d, phase %0d)",
@@ -530,11 +539,13 @@ module mps_tb;
       transfer_cycle[lane] = cycle;
       last_transfer_cycle = cycle;
       if (timed_lane[lane]) begin
-        // a timed probe counts its own events
-        timed_lane[lane] = 0;
+        // a timed probe counts its own events, which follow on consecutive edges
         if (cycle != timed_transfer[lane]) begin
           fail($sformatf("lane %0d: timed event transferred at cycle %0d, expected %0d", lane, cycle, timed_transfer[lane]));
         end
+        timed_transfer[lane]++;
+        if (timed_more[lane] > 0) timed_more[lane]--;
+        else timed_lane[lane] = 0;
       end else if (group_race_on && lane % 2 == 0 && pixel == RACE_PIXEL) begin
         // raced against a GROUP write, checked after the drain
         if (time_value >= 64 && time_value < 128) race_transfer_edge[lane / 2][time_value - 64] = cycle + 1;
@@ -3230,6 +3241,7 @@ module mps_tb;
     int bank;
     logic [7:0] dest;
     int time_value;
+    longint arrive_edge;
     longint grant_edge;
     longint bin_edge;
   endclass
@@ -3237,6 +3249,7 @@ module mps_tb;
   bit probe_loaded [LANES][PIXELS];
   int race_late = 0;
   int race_early = 0;
+  int low_credit_grants = 0;
   bit second_slot_late [4][2][2][8];
   localparam int BANK_CREDITS = 16;
 
@@ -3280,7 +3293,18 @@ module mps_tb;
                            output longint empty_edge, output bit late, output longint start);
     probe_request requests[$];
     probe_request request;
-    int times [LANES];
+    int events [LANES];
+    int event_times [$];
+    int time_value;
+    bit spaced;
+    longint credit_back [$];
+    int credit_bank [$];
+    longint queue_issue [8];
+    bit stream_granted [16];
+    int granted_now [$];
+    int sim_word [16];
+    int sim_bank [16];
+    int bin;
     int raced;
     longint edge_number;
     longint beat_edge;
@@ -3310,9 +3334,17 @@ module mps_tb;
       end
     end
 
-    // requests in lane order, destination 0 first, one time for each event
+    // Requests in list order, destination 0 first. Events of one lane
+    // follow on consecutive edges. With more events than lanes each event
+    // gets a time in a 64-unit step of its own, which keeps most of their
+    // bank words apart.
+    start = cycle + 4;
+    while (rotation_at(start + SPINE_EDGE + 1) % 8 != rotation) start++;
+    foreach (events[l]) events[l] = 0;
+    spaced = lanes.size() > LANES;
     foreach (lanes[i]) begin
-      times[lanes[i]] = 64 + random_below(1984);
+      time_value = spaced ? 64 * (1 + i) + random_below(64) : 64 + random_below(1984);
+      event_times.push_back(time_value);
       map_value = model.map[lanes[i]][pixels[i]];
       for (int d = 0; d < 2; d++) begin
         if (map_value[8 * d + 6 +: 2] == 0) continue;
@@ -3322,45 +3354,15 @@ module mps_tb;
         request.dest = map_value[8 * d +: 8];
         request.part = request.dest[5:4];
         request.bank = request.dest[0];
-        request.time_value = times[lanes[i]];
+        request.time_value = time_value;
+        request.arrive_edge = start + SPINE_EDGE + 1 + events[lanes[i]];
         request.grant_edge = -1;
         requests.push_back(request);
       end
+      events[lanes[i]]++;
     end
 
-    // allocation edge by edge, with the bank credits all at hand
-    start = cycle + 4;
-    while (rotation_at(start + SPINE_EDGE + 1) % 8 != rotation) start++;
-    foreach (credit[p, b]) credit[p][b] = BANK_CREDITS;
-    edge_number = start + SPINE_EDGE + 1;
-    waiting = requests.size();
-    while (waiting > 0) begin
-      head_valid = '0;
-      foreach (requests[i]) begin
-        if (requests[i].grant_edge < 0) begin
-          head_valid[requests[i].stream] = 1'b1;
-          head_part[requests[i].stream] = requests[i].part;
-          head_bank[requests[i].stream] = requests[i].bank;
-        end
-      end
-      grant = allocate(head_valid, head_part, head_bank, rotation_at(edge_number), credit);
-      foreach (requests[i]) begin
-        if (requests[i].grant_edge < 0 && grant[requests[i].stream]) begin
-          requests[i].grant_edge = edge_number;
-          requests[i].bin_edge = edge_number + GRANT_TO_BIN;
-          waiting--;
-        end
-      end
-      edge_number++;
-      if (edge_number > start + 40) begin
-        fail("allocator model: a probe request was never granted");
-        break;
-      end
-    end
-
-    // The GROUP word lands at A0 + 5, and a request binned at that edge still
-    // uses the old word. Landing on the raced request's own binning edge
-    // shows a late grant, landing one edge before shows an early one.
+    // the raced request, whose GROUP write is placed once its grant is known
     race_mp = -1;
     beat_edge = -1000;
     late = 0;
@@ -3369,12 +3371,83 @@ module mps_tb;
     foreach (requests[i]) if (requests[i].stream == raced_stream) raced = i;
     if (raced >= 0) begin
       race_mp = requests[raced].dest[5:0];
-      late = axil_edge_at(requests[raced].bin_edge - CONFIG_EDGE);
-      beat_edge = requests[raced].bin_edge - CONFIG_EDGE - (late ? 0 : 1);
-      if (late) race_late++;
-      else race_early++;
       old_group = model.group[race_mp];
       new_group = old_group[26:24] == 3'd5 ? group_word(0, 4095, 4) : group_word(0, 4095, 5);
+    end
+
+    // Allocation edge by edge. A grant takes a bank credit, and it counts
+    // again two edges after its entry is issued, one entry a cycle from two
+    // edges after binning, or three edges after binning for a request that
+    // is dropped or merged into another binned at the same edge.
+    foreach (credit[p, b]) credit[p][b] = BANK_CREDITS;
+    foreach (queue_issue[k]) queue_issue[k] = 0;
+    edge_number = start + SPINE_EDGE + 1;
+    waiting = requests.size();
+    while (waiting > 0) begin
+      foreach (credit_back[j]) begin
+        if (credit_back[j] == edge_number) credit[credit_bank[j] / 2][credit_bank[j] % 2]++;
+      end
+      head_valid = '0;
+      for (int i = requests.size() - 1; i >= 0; i--) begin
+        if (requests[i].grant_edge < 0 && requests[i].arrive_edge <= edge_number) begin
+          head_valid[requests[i].stream] = 1'b1;
+          head_part[requests[i].stream] = requests[i].part;
+          head_bank[requests[i].stream] = requests[i].bank;
+        end
+      end
+      grant = allocate(head_valid, head_part, head_bank, rotation_at(edge_number), credit);
+      foreach (stream_granted[k]) stream_granted[k] = 0;
+      granted_now.delete();
+      foreach (requests[i]) begin
+        if (requests[i].grant_edge < 0 && requests[i].arrive_edge <= edge_number && grant[requests[i].stream]
+            && !stream_granted[requests[i].stream]) begin
+          stream_granted[requests[i].stream] = 1;
+          requests[i].grant_edge = edge_number;
+          requests[i].bin_edge = edge_number + GRANT_TO_BIN;
+          granted_now.push_back(i);
+          waiting--;
+          if (i == raced) begin
+            late = axil_edge_at(requests[i].bin_edge - CONFIG_EDGE);
+            beat_edge = requests[i].bin_edge - CONFIG_EDGE - (late ? 0 : 1);
+          end
+        end
+      end
+      foreach (granted_now[g]) begin
+        request = requests[granted_now[g]];
+        bank_index = 2 * request.part + request.bank;
+        used = model.group[request.dest[5:0]];
+        if (int'(request.dest[5:0]) == race_mp && request.bin_edge > beat_edge + CONFIG_EDGE) used = new_group;
+        bin = bin_with(request.time_value, used);
+        sim_word[g] = bin < 0 || bin >= BINS ? -1 : int'(request.dest[3:1]) * 64 + bin / 2;
+        merged = sim_word[g] < 0;
+        for (int h = 0; h < g; h++) begin
+          if (sim_word[h] == sim_word[g] && sim_bank[h] == bank_index) merged = 1;
+        end
+        sim_bank[g] = bank_index;
+        credit[request.part][request.bank]--;
+        if (credit[request.part][request.bank] < 3) low_credit_grants++;
+        if (merged) begin
+          credit_back.push_back(request.bin_edge + 3);
+        end else begin
+          queue_issue[bank_index] = queue_issue[bank_index] < request.bin_edge + BIN_TO_ISSUE
+                                    ? request.bin_edge + BIN_TO_ISSUE : queue_issue[bank_index] + 1;
+          credit_back.push_back(queue_issue[bank_index] + 2);
+        end
+        credit_bank.push_back(bank_index);
+      end
+      edge_number++;
+      if (edge_number > start + 100) begin
+        fail("allocator model: a probe request was never granted");
+        break;
+      end
+    end
+
+    // The GROUP word lands at A0 + 5, and a request binned at that edge still
+    // uses the old word. Landing on the raced request's own binning edge
+    // shows a late grant, landing one edge before shows an early one.
+    if (raced >= 0) begin
+      if (late) race_late++;
+      else race_early++;
     end
 
     // expected counts, each with the GROUP word in force at its binning edge
@@ -3390,7 +3463,7 @@ module mps_tb;
     // requests binned at one edge merge into one entry.
     foreach (issue[k]) issue[k] = 0;
     last_write = 0;
-    for (longint edge_value = start; edge_value < start + 60; edge_value++) begin
+    for (longint edge_value = start; edge_value < start + 160; edge_value++) begin
       foreach (requests[i]) begin
         if (requests[i].bin_edge != edge_value) continue;
         merged = 0;
@@ -3421,11 +3494,16 @@ module mps_tb;
     scenario_status_offset = 0;
 
     foreach (lanes[i]) begin
-      timed_lane[lanes[i]] = 1;
-      timed_transfer[lanes[i]] = start - 1;
-      script_after[lanes[i]] = start - 1;
+      if (!timed_lane[lanes[i]]) begin
+        timed_lane[lanes[i]] = 1;
+        timed_more[lanes[i]] = events[lanes[i]] - 1;
+        timed_transfer[lanes[i]] = start - 1;
+        script_after[lanes[i]] = start - 1;
+      end
+    end
+    foreach (lanes[i]) begin
       script_pixel[lanes[i]].push_back(pixels[i]);
-      script_time[lanes[i]].push_back(times[lanes[i]]);
+      script_time[lanes[i]].push_back(event_times[i]);
     end
     if (marker_edge > 0) begin
       while (cycle < start + marker_edge - 1) step(1);
@@ -3433,7 +3511,7 @@ module mps_tb;
     end
     if (raced >= 0) timed_write(group_address(race_mp), new_group, beat_edge);
     else if (status_edge >= 0) timed_write(ADDR_STATUS, 32'h0000_0100, status_edge);
-    while (cycle < start + 20) step(1);
+    while (cycle < start + 20 || cycle < empty_edge + 2) step(1);
     foreach (lanes[i]) begin
       if (timed_lane[lanes[i]]) begin
         fail($sformatf("lane %0d: timed event never transferred", lanes[i]));
@@ -3574,6 +3652,44 @@ module mps_tb;
     end
   endtask
 
+  // Two events on each lane, both destinations on one bank, so that its 16
+  // credits run out within four edges and later grants wait for credits to
+  // come back, with the other pool's term in play. Every fourth probe is
+  // closed by a marker, whose drain start depends on the last count write.
+  task automatic low_credit_probes(int count);
+    int lanes[$];
+    int pixels[$];
+    int choice_base;
+    int part;
+    int streams[$];
+    longint empty_edge;
+    longint start;
+    longint due;
+    bit late;
+    for (int round = 0; round < count; round++) begin
+      part = random_below(4);
+      choice_base = 1 + 4 * part + 2 * random_below(2);
+      lanes.delete();
+      pixels.delete();
+      for (int k = 0; k < 2; k++) begin
+        for (int l = 0; l < LANES; l++) begin
+          lanes.push_back(l);
+          pixels.push_back(17 * (choice_base + random_below(2)) + choice_base + random_below(2));
+        end
+      end
+      if (round % 4 == 3) begin
+        run_probe(lanes, pixels, random_below(8), -1, 3, empty_edge, late, start);
+        due = start + 3 + DRAIN_MIN_WAIT;
+        if (empty_edge + DRAIN_IDLE_WAIT > due) due = empty_edge + DRAIN_IDLE_WAIT;
+        if (model.pending.size() != 1) fail("low-credit probe: the marker was not taken");
+        else model.pending[0].first_beat_due = due + FIRST_BEAT;
+        wait_drained();
+      end else begin
+        run_probe(lanes, pixels, random_below(8), random_below(16), 0, empty_edge, late, start);
+      end
+    end
+  endtask
+
   // One event into the given partition just before a marker. With a short
   // DRAIN_DELAY the drain waits for the block to be empty, and its first
   // beat comes a fixed number of edges after the event's count is written.
@@ -3659,6 +3775,7 @@ module mps_tb;
         closing_probe(part, 0);
       end
       waited_clear_race(epoch + 1);
+      low_credit_probes(12);
     end
     missing = 0;
     foreach (second_slot_late[p, l, half, c]) begin
@@ -3666,6 +3783,7 @@ module mps_tb;
     end
     $display("GROUP writes on the binning edge %0d, one edge before %0d; second-slot cases never raced late: %0d",
              race_late, race_early, missing);
+    $display("grants that left their bank below 3 credits: %0d", low_credit_grants);
     if (missing != 0) fail("some second-slot cases were never raced on their binning edge");
   endtask
 
