@@ -21,3 +21,4 @@ run,what,stage,wns_ns,tns_ns,hold,overflow,drc,area
 014,"top repair stage outside the incremental route, on the same detailed route",repair stage,+0.100,0,+0.045,0,0,"6 cells changed, 11 nets rerouted"
 015,"both levels rebuilt, top repaired on extracted wires; sign-off subset",GDS,+0.073,0,+0.062,0,0,"routing 10 opens, 2 drivers on scan_out, 227 ports unbuffered"
 016,"both levels closed; every layout check of sign-off passes at both levels",GDS,+0.050,0,+0.021 (flat),0,0,"part 23,348 cells, top 35,859 cells"
+017,"first clean make signoff: SIGNOFF PASS at both levels, 17 own steps pass (commit c72867e)",GDS,+0.050,0,+0.021 (flat),0,0,"part 23,348 cells, top 35,859 cells"

@@ -30,7 +30,10 @@ step() {
     tail -20 "$out/$name.log"
     echo "   $name: FAIL ($((SECONDS - start)) s), log $out/$name.log"
   fi
-  grep -E "^(PASS|FAIL|OPEN|SIGNOFF|figures)|: (PASS|FAIL)" "$out/$name.log" | sed "s/^/   $name: /" | head -40 || true
+  # a self-test prints the rejections that it expects, so only its verdict is shown
+  local pattern="^(PASS|FAIL|OPEN|SIGNOFF|figures)|: (PASS|FAIL)"
+  [ "$name" = selftests ] && pattern="selftest: (PASS|FAIL)"
+  grep -E "$pattern" "$out/$name.log" | sed "s/^/   $name: /" | head -40 || true
 }
 
 # layout of both levels, the partition first
