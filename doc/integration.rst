@@ -265,8 +265,8 @@ Partition    2.0%    0.10% (1.2 mV on VSS), static, at the workload's power at  
 Top          1.0%    0.16% (2.0 mV on VSS) with its TopMetal2 straps as ideal   016
                      supplies; the partitions' power comes from their
                      Liberty, so this is an estimate
-Both         3%      0.26% added by hand; ``make ir-sum`` had not run,          016
-                     since the top's sign-off run had not ended
+Both         3%      VDD 0.173%, VSS 0.263%, summed by ``make ir-sum``          017
+                     from both levels' sign-off reports
 ===========  ======  =========================================================  ===
 
 Views
@@ -350,28 +350,19 @@ Points to note when these views are used:
 Sign-off status
 ---------------
 
-In run 016 every check of the sign-off command that judges the layout
-passed at the partition: timing in every mode and corner, clocks,
-electrical limits and port buffers, placement, routing, antennas, the power
-grid and static IR drop, DRC and LVS, and the equivalence of the final
-netlist with the synthesized one and with the RTL. At the top all of these
-passed too, except DRC and LVS, whose run had not ended when this was
-written. The partition's full run failed only its record check, since its
-figures had moved from the recorded ones; they have been recorded since.
-Flat timing, flat insertion and skew, hold-buffer area, channels, cells, the
-scan shift and the reset simulation passed on the final layouts.
+``make signoff`` on a clean clone of commit ``c72867e`` (run 017) gave
+``SIGNOFF PASS`` at both levels: 30 checks at the partition and 31 at the
+top, DRC and LVS of the merged top included, with the partition a black box
+that passed in its own run. Every own check passed with it: flat timing,
+flat insertion and skew, hold-buffer area, channels, the summed IR drop,
+cells, the scan shift and reset simulations, these views and their
+read-back, the cell-usage report and the measured rate.
 
-The block is not signed off as a whole. These stand in ``signoff/pending``
-with their causes:
+Still open, and listed in the README:
 
-====================  ===================================================================
-Check                 Figure
-====================  ===================================================================
-mutants               25 of 30 caught at the top, 26 needed (run 011)
-gatesim               the bench starts both resets low at time zero, so some random start
-                      states trip a partition assertion on every netlist and on the RTL;
-                      the netlists themselves match the RTL
-====================  ===================================================================
-
-No single ``make signoff`` run has yet produced both levels' verdicts and
-every own check together on these layouts.
+* One net at the spine's south edge reaches an antenna ratio of 204.3
+  against 200 under the strict copy of the kit's antenna deck, which
+  sign-off does not run, since the partition abstract carries no antenna
+  values.
+* The top's abstract blocks TopMetal2 between its straps.
+* The top's typical Liberty gives a clock-tree minimum above its maximum.
