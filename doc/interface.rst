@@ -278,7 +278,10 @@ A lookup waits while the lane's lookup register still holds a word whose
 requests have no request credit, and a grant waits as the allocation below
 decides. Each bank issues one entry a cycle, in the order in which they were
 queued, so an entry that meets others in its queue is written later than E13.
-Same-word requests binned at one edge are merged into one entry.
+Same-word requests binned at one edge are merged into one entry, which is
+written at E13 like a single request. Two requests of one event that name
+different words of one bank are queued one behind the other and written at
+E13 and E14.
 
 Each lane has 8 credits in the spine, one for each entry of its lane FIFO.
 A transfer takes one at its edge, and it counts again from the edge after
@@ -445,6 +448,13 @@ after a core reset                     the core side opens (see "Resets"), and
 Write and read offered at one edge     Both are taken. The write is carried out
                                        and answered first, and the read sees the
                                        written word.
+Read offered with only one beat of a   A read taken at the edge of the first
+write, or after it                     write beat is held until the write has
+                                       been answered. A read offered later is
+                                       not taken until the write has been
+                                       answered, since ARREADY needs an idle
+                                       slave. Either way the read sees the
+                                       written word.
 Marker during a drain or before its    Held, one deep, and starts the next drain
 drain starts                           when the current one ends (see "Drain
                                        start"). That frame holds no events,
@@ -557,6 +567,8 @@ offers the access again.
 A marker is ignored while ``rst_n`` is low and at edges 1 and 2 after it
 rises. A marker taken during the clearing starts a frame of zeros, whose
 drain starts at edge 530 after the rise, or later as "Drain start" gives.
+The same holds under both resets, whether ``axil_rst_n`` rises with
+``rst_n`` or one edge later.
 
 ``axil_phase`` comes from the divider, which has no asynchronous reset and is
 held through its synchronizers, so it is defined from the third ``clk`` edge

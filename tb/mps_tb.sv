@@ -159,6 +159,10 @@ module mps_tb;
   // AXI4-Lite master, which can offer a read with a write
   bit pair_request = 0;
   bit pair_pending = 0;
+  int pair_aw_hold = 0;
+  int pair_w_hold = 0;
+  int pair_ar_hold = 0;
+  longint pair_answer_edge = -1;
   logic [15:0] pair_address = '0;
   logic [1:0] pair_response = '0;
   bit axi_request = 0;
@@ -175,6 +179,7 @@ module mps_tb;
   bit ar_done = 0;
   int aw_hold = 0;
   int w_hold = 0;
+  int ar_hold = 0;
   int axi_answer = ANSWER_NONE;
   logic [1:0] axi_response = '0;
   logic [31:0] axi_read_data = '0;
@@ -961,6 +966,7 @@ module mps_tb;
       // the write of a pair is answered first, then its read
       pair_pending = 0;
       pair_response = sampled_bresp;
+      pair_answer_edge = cycle + 1;
       axi_write = 0;
     end else if (axi_edge && (b_fire || r_fire)) begin
       axi_busy = 0;
@@ -1010,6 +1016,10 @@ module mps_tb;
         else w_hold--;
       end
     end
+    if (axi_busy && pair_pending && !ar_done && !s_axil_arvalid) begin
+      if (ar_hold == 0) s_axil_arvalid = 1'b1;
+      else ar_hold--;
+    end
 
     s_axil_bready = random_below(100) < axi_ready_percent;
     s_axil_rready = random_below(100) < axi_ready_percent;
@@ -1028,7 +1038,12 @@ module mps_tb;
       if (axi_write) begin
         aw_hold = 0;
         w_hold = 0;
-        if (axi_split) begin
+        ar_hold = 0;
+        if (pair_request) begin
+          aw_hold = pair_aw_hold;
+          w_hold = pair_w_hold;
+          ar_hold = pair_ar_hold;
+        end else if (axi_split) begin
           case (random_below(3))
             0: aw_hold = 1 + random_below(2);
             1: w_hold = 1 + random_below(2);
@@ -1045,7 +1060,8 @@ module mps_tb;
         pair_pending = pair_request;
         if (pair_request) begin
           s_axil_araddr = pair_address;
-          s_axil_arvalid = 1'b1;
+          s_axil_arvalid = ar_hold == 0;
+          if (ar_hold > 0) ar_hold--;
         end
         pair_request = 0;
       end else begin
@@ -1468,8 +1484,12 @@ module mps_tb;
     return edge_number;
   endfunction
 
-  // A write and a read offered at the same edge. Both are taken, the write
-  // is carried out and answered first, and the read sees the written word.
+  // A write and a read offered at the same edge, or with their beats held
+  // back by pair_aw_hold, pair_w_hold and pair_ar_hold axil_clk cycles. The
+  // read goes no earlier than the first write beat. A read taken with the
+  // first write beat waits for the write, and a later one is not taken
+  // before the write is answered. Either way the write is answered first
+  // and the read sees the written word.
   task automatic serve_write_with_read(logic [15:0] address, logic [31:0] data, logic [15:0] read_address);
     int answer;
     logic [1:0] response;
@@ -1477,6 +1497,8 @@ module mps_tb;
     logic [31:0] expected_data;
     logic [1:0] expected;
     bit known;
+    int first_hold;
+    longint first_edge;
     while (axi_request || axi_busy) step(1);
     pair_request = 1;
     pair_address = read_address;
@@ -1486,9 +1508,16 @@ module mps_tb;
     if (answer != ANSWER_TAKEN || pair_response != expected) begin
       fail($sformatf("write 0x%04h with a read: answer %0d, write response %b", address, answer, pair_response));
     end
-    if (aw_edge != ar_edge || w_edge != ar_edge) begin
-      fail($sformatf("write and read not taken at one edge: %0d %0d %0d", aw_edge, w_edge, ar_edge));
+    first_hold = pair_aw_hold < pair_w_hold ? pair_aw_hold : pair_w_hold;
+    first_edge = aw_edge < w_edge ? aw_edge : w_edge;
+    if (pair_ar_hold <= first_hold && ar_edge != first_edge) begin
+      fail($sformatf("read not taken with the first write beat: AW %0d W %0d AR %0d", aw_edge, w_edge, ar_edge));
+    end else if (pair_ar_hold > first_hold && ar_edge <= pair_answer_edge) begin
+      fail($sformatf("read taken at %0d before the write was answered at %0d", ar_edge, pair_answer_edge));
     end
+    pair_aw_hold = 0;
+    pair_w_hold = 0;
+    pair_ar_hold = 0;
     expected = model.read_register(read_address, expected_data, known);
     if (response != expected || (known && read_data != expected_data)) begin
       fail($sformatf("read 0x%04h with a write: 0x%08h (%b), expected 0x%08h (%b)",
@@ -2004,32 +2033,55 @@ module mps_tb;
   // A lookup of the word that a MAP write changes. The word is written at
   // A0 + 5: a lookup at A0 + 4 reads the old word, one due at A0 + 5 is held
   // for a cycle and reads the new word, and later ones read the new word.
+  // In the last eight rounds each word has one destination, DRAIN_DELAY is
+  // 0 and a marker follows at E0 + 3, so the first beat at E0 + 30 shows
+  // the count written at E13, or at E14 behind a held lookup.
   task automatic map_collision_probes();
     int lane;
     int pixel;
     int offset;
     int time_value;
+    bit timed;
     longint beat_edge;
+    longint transfer_edge;
     logic [31:0] old_word;
     logic [31:0] new_word;
     logic [7:0] dest [4];
-    for (int round = 0; round < 32; round++) begin
+    for (int round = 0; round < 40; round++) begin
+      timed = round >= 32;
+      if (round == 32) reg_write(ADDR_DRAIN_DELAY, 32'h0);
       lane = random_below(LANES);
       pixel = 500 + random_below(12);
       offset = 3 + round % 4;
       foreach (dest[k]) begin
         do dest[k] = destination(1 + random_below(3), random_below(64)); while (special_mp[dest[k][5:0]]);
       end
+      if (timed) begin
+        dest[1] = 8'h00;
+        dest[3] = 8'h00;
+      end
       old_word = map_word(dest[0], dest[1], dest[0], dest[1]);
       new_word = map_word(dest[2], dest[3], dest[2], dest[3]);
       reg_write(map_address(lane, pixel), old_word);
       beat_edge = axil_edge_after(8);
       time_value = random_below(4096);
-      timed_event(lane, pixel, time_value, beat_edge + offset - LOOKUP_EDGE);
+      transfer_edge = beat_edge + offset - LOOKUP_EDGE;
+      timed_event(lane, pixel, time_value, transfer_edge);
       count_word(offset >= CONFIG_EDGE ? new_word : old_word, time_value, model.phase);
-      timed_write(map_address(lane, pixel), new_word, beat_edge);
-      step(12);
+      if (!timed) begin
+        timed_write(map_address(lane, pixel), new_word, beat_edge);
+        step(12);
+        continue;
+      end
+      timed_write(map_address(lane, pixel), new_word, beat_edge, transfer_edge + 3);
+      if (model.pending.size() != 1) begin
+        fail("map collision: the marker was not taken");
+        continue;
+      end
+      model.pending[0].first_beat_due = transfer_edge + 24 + (offset == CONFIG_EDGE ? 1 : 0) + FIRST_BEAT;
+      wait_drained();
     end
+    reg_write(ADDR_DRAIN_DELAY, 32'd16);
     end_frame();
   endtask
 
@@ -2190,6 +2242,14 @@ module mps_tb;
         reg_write(ADDR_CTRL, 32'h3);
         reg_write(group_address(offset % 64), group_word(random_below(4096), random_below(4096), random_below(6)));
       end
+
+      // a sticky bit for the swept STATUS write to clear
+      if (target == 7 && !core) begin
+        reg_write(ADDR_DRAIN_DELAY, 32'h0);
+        send_marker();
+        wait_drained();
+        status_check(32'h0000_0100, 32'h0000_0100, "before the swept STATUS write");
+      end
       reg_write(ADDR_DRAIN_DELAY, 32'(16 + 1 + random_below(500)));
 
       address = sweep_target(target, lane, offset);
@@ -2199,6 +2259,7 @@ module mps_tb;
 
       // CTRL keeps the phase that the lookups use, which a core reset sets to 0
       if (target == 6) new_value = {new_value[31:2], core ? 1'b0 : model.phase, !model.alt_enable};
+      if (target == 7) new_value[8] = 1'b1;
 
       // A partial strobe is refused by the AXI4-Lite side alone, after one
       // axil_clk cycle, so it is answered SLVERR whatever rst_n does.
@@ -2261,6 +2322,10 @@ module mps_tb;
           // a write taken before a core reset is undone by it
           if (done && !(core && beat >= 0 && core_k >= 0)) void'(model.write_register(address, new_value, strobe));
           reg_check(address);
+          if (target == 7 && !core) begin
+            status_check(32'h0000_0100, done ? 32'h0 : 32'h0000_0100,
+                         $sformatf("after a STATUS write met by axil_rst_n (k %0d)", axil_k));
+          end
         end
       end
 
@@ -2326,20 +2391,27 @@ module mps_tb;
 
   // Markers met by a core reset: one in its last cycle or at the first two
   // edges after it is ignored, one at the third is taken, and one in the
-  // clearing drains a frame of zeros once the clearing has ended.
-  task automatic reset_markers();
+  // clearing drains a frame of zeros once the clearing has ended. With both
+  // set, axil_rst_n falls with rst_n and rises with it or one edge later.
+  task automatic reset_markers(bit both = 0);
     stop_traffic();
     for (int offset = -1; offset < 3; offset++) begin
       core_reset_assert();
+      if (both) axil_reset_assert();
       step(4 + (offset < 0 ? -1 : 0));
       if (offset < 0) begin
         marker_request = 1;
         step(1);
       end
       core_reset_release();
+      if (both && offset % 2 == 0) axil_reset_release();
       if (offset >= 0) begin
         step(offset);
         marker_request = 1;
+      end
+      if (both && !axil_rst_n) begin
+        step(1);
+        axil_reset_release();
       end
       step(40);
       marker_request = 1;
@@ -2396,6 +2468,7 @@ module mps_tb;
     sweep_all(2);
     sweep_all(3);
     sweep_all(4);
+    reset_markers(1);
     step(200);
     send_marker();
     while (beat_index < 300) step(1);
@@ -2850,6 +2923,19 @@ module mps_tb;
     write_with_read(ADDR_DRAIN_DELAY, 32'd33, ADDR_DRAIN_DELAY);
     write_with_read(ADDR_CTRL, 32'h1, ADDR_STATUS);
     write_with_read(map_address(6, 9), 32'h0246_8ace, ADDR_ID);
+
+    // beats offered apart, the read never ahead of both write beats
+    for (int k = 0; k < 12; k++) begin
+      pair_aw_hold = k % 3;
+      pair_w_hold = (k / 3) % 3;
+      pair_ar_hold = (pair_aw_hold < pair_w_hold ? pair_aw_hold : pair_w_hold) + k / 9 + (k % 2);
+      case (k % 4)
+        0: write_with_read(map_address(k % 8, 90 + k), random_word(), map_address(k % 8, 90 + k));
+        1: write_with_read(group_address(40 + k), {5'b0, random_word()} & 32'h07ff_ffff, group_address(40 + k));
+        2: write_with_read(ADDR_DRAIN_DELAY, 32'(20 + k), ADDR_DRAIN_DELAY);
+        default: write_with_read(ADDR_CTRL, 32'(k % 2), ADDR_CTRL);
+      endcase
+    end
     reg_write(ADDR_DRAIN_DELAY, 32'd16);
   endtask
 
@@ -3715,6 +3801,36 @@ module mps_tb;
     wait_drained();
   endtask
 
+  // One event whose two destinations share a bank word and merge into one
+  // entry, or lie in two words of one bank and queue one behind the other.
+  // With DRAIN_DELAY at 0 the first beat edge shows whether the last count
+  // was written at E13 or E14.
+  task automatic merge_closing_probe(int part, bit same_word);
+    int lanes[$];
+    int pixels[$];
+    longint empty_edge;
+    longint start;
+    longint due;
+    bit late;
+    int macro_pixel;
+    logic [7:0] first;
+    logic [7:0] second;
+    lanes.push_back(random_below(LANES));
+    pixels.push_back(400 + 2 * part + same_word);
+    macro_pixel = 16 * part + random_below(14);
+    first = destination(1 + random_below(3), macro_pixel);
+    second = destination(1 + random_below(3), same_word ? macro_pixel : macro_pixel + 2);
+    reg_write(map_address(lanes[0], pixels[0]), map_word(first, second, first, second));
+    probe_loaded[lanes[0]][pixels[0]] = 1;
+    run_probe(lanes, pixels, random_below(8), -1, 3, empty_edge, late, start);
+    due = start + 3 + DRAIN_MIN_WAIT;
+    if (empty_edge + DRAIN_IDLE_WAIT > due) due = empty_edge + DRAIN_IDLE_WAIT;
+    if (model.pending.size() != 1) fail("merge probe: the marker was not taken");
+    else model.pending[0].first_beat_due = due + FIRST_BEAT;
+    wait_drained();
+    probe_loaded[lanes[0]][pixels[0]] = 0;
+  endtask
+
   // DRAIN_WAITED is set at S + 1. A clear landing at A0 + 3 on that edge or
   // before it leaves the bit set, and one landing after it clears it.
   task automatic waited_clear_race(int part);
@@ -3773,6 +3889,10 @@ module mps_tb;
           reg_write(ADDR_DRAIN_DELAY, 32'h0);
         end
         closing_probe(part, 0);
+        if (epoch == 0) begin
+          merge_closing_probe(part, 1);
+          merge_closing_probe(part, 0);
+        end
       end
       waited_clear_race(epoch + 1);
       low_credit_probes(12);
