@@ -1820,8 +1820,32 @@ module mps_tb;
     reg_check(ADDR_FRAME);
     reg_check(ADDR_CTRL);
 
+    markers_with_long_delay();
     phase_write_probes();
     phase_at_drain_start();
+  endtask
+
+  // Markers in full traffic with DRAIN_DELAY at 200. The block is empty long
+  // before that, so the drain starts at exactly M + 200 and does not set
+  // DRAIN_WAITED.
+  task automatic markers_with_long_delay();
+    reg_write(ADDR_CTRL, 32'h1);
+    reg_write(ADDR_DRAIN_DELAY, 32'd200);
+    reg_write(ADDR_STATUS, 32'h0000_0100);
+    set_traffic(100, 0, 32);
+    for (int frame = 0; frame < 2; frame++) begin
+      step(200 + 13 * frame);
+      send_marker();
+      if (model.pending.size() != 1) begin
+        fail("long delay: the marker was not taken");
+        continue;
+      end
+      model.pending[0].first_beat_due = model.pending[0].marker_cycle + 1 + 200 + FIRST_BEAT;
+      wait_drained();
+      status_check(32'h0000_0100, 32'h0, "after a marker in traffic with DRAIN_DELAY 200");
+    end
+    stop_traffic();
+    reg_write(ADDR_DRAIN_DELAY, 32'h0);
   endtask
 
   // CTRL.PHASE applies to requests that leave the lookup register from
