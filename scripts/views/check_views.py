@@ -162,7 +162,7 @@ def check_links(check):
         for problem in problems:
             check.fail(f"pins {design}: {problem}")
         if not problems:
-            check.say(f"  {design}: LEF {len(pins)} pins ({len(supplies)} supply), Liberty the same at "
+            check.say(f"  {design}: LEF {len(pins)} pins ({len(supplies)} supply), Liberty the same with supplies as pg_pin at "
                       f"{', '.join(CORNERS)}, netlist {len(netlist)} ports")
 
     # The top's netlist with the partition's views, as the top's flow reads
