@@ -22,3 +22,5 @@ run,what,stage,wns_ns,tns_ns,hold,overflow,drc,area
 015,"both levels rebuilt, top repaired on extracted wires; sign-off subset",GDS,+0.073,0,+0.062,0,0,"routing 10 opens, 2 drivers on scan_out, 227 ports unbuffered"
 016,"both levels closed; every layout check of sign-off passes at both levels",GDS,+0.050,0,+0.021 (flat),0,0,"part 23,348 cells, top 35,859 cells"
 017,"first clean make signoff: SIGNOFF PASS at both levels, 17 own steps pass (commit c72867e)",GDS,+0.050,0,+0.021 (flat),0,0,"part 23,348 cells, top 35,859 cells"
+018,"release bars at both levels: SIGNOFF PASS, 17 own steps pass (commit 0f6f107)",GDS,+0.050,0,+0.021 (flat),0,0,"views with pg_pin Liberty and resolved SDC"
+019,"release 1.0: SIGNOFF PASS at both levels with the release bars, 17 own steps pass (commit a0ef4ef)",GDS,+0.050,0,+0.021 (flat),0,0,"part 23,348 cells, top 35,859 cells"
