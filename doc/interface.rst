@@ -120,8 +120,11 @@ changes nothing and is answered with SLVERR. An access to an address that the
 map below does not name is answered with SLVERR, with read data 0. Writes to
 read-only registers are ignored and answered with OKAY. The two low address
 bits are ignored. A write and a read that are offered at the same edge are
-both taken, and the write is carried out and answered first. Reserved bits
-read as 0.
+both taken, and the write is carried out and answered first. A read that is
+taken ahead of both beats of a write is carried out and answered first, so it
+returns the word from before the write. The write's beats are then taken at
+the first ``axil_clk`` edge after the read's answer is taken, as the ready
+outputs below give. Reserved bits read as 0.
 
 The slave holds a beat from the edge at which it is taken until the edge at
 which its access is answered. It is idle when it holds no beat, carries out
@@ -294,7 +297,12 @@ its grant does not wait, and a lookup right behind another needs a credit
 left on both streams of its lane. A lane that offers an event in every cycle
 therefore fills its FIFO even when nothing else uses its pools and banks.
 From then on it takes five events in every six cycles, and ``lane_ready`` is
-low in one cycle of every six.
+low in one cycle of every six. Such a lane never has more than one credit
+once ``lane_ready`` has first fallen, and its requests never wait in the
+lookup register, because a stream cannot send more than four requests in
+four edges. So ``lane_ready`` is high after edge ``s`` exactly when a lookup
+was made at ``s - 1``, and the requests of that event leave the lookup
+register at ``s + 1``.
 
 Crossbar allocation
 ~~~~~~~~~~~~~~~~~~~

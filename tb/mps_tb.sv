@@ -165,6 +165,8 @@ module mps_tb;
   longint pair_answer_edge = -1;
   logic [15:0] pair_address = '0;
   logic [1:0] pair_response = '0;
+  logic [31:0] pair_read_data = '0;
+  bit pair_read_first = 0;
   bit axi_request = 0;
   bit axi_request_write = 0;
   logic [15:0] axi_request_address = '0;
@@ -266,6 +268,16 @@ module mps_tb;
   longint ar_edge = -1;
   bit port_checks_on = 0;
   logic [7:0] ready_before = '0;
+
+  // lookups of a lane at full rate, found from lane_ready
+  bit stalled_on = 0;
+  int stalled_lane = 0;
+  int stalled_pixel = 0;
+  bit stalled_full = 0;
+  bit stalled_tracking = 0;
+  longint stalled_tracking_end = -1;
+  int stalled_times [$];
+  longint stalled_exits [$];
   longint ready_low_samples = 0;
 
   // ------------------------------------------------------------------
@@ -535,6 +547,25 @@ module mps_tb;
     ready_before = closed ? 8'h00 : lane_ready;
     if (!closed && lane_ready != 8'hff) ready_low_samples++;
 
+    // Once a lane that offers an event every cycle has run out of credits,
+    // it never gets back more than one: a lookup at edge L returns one at
+    // L + 1, so lane_ready is high after edge s exactly when a lookup was
+    // made at s - 1, and its requests leave the lookup register at s + 1.
+    if (stalled_on && rst_n) begin
+      if (!stalled_full && !lane_ready[stalled_lane] && stalled_times.size() > 0) begin
+        stalled_full = 1;
+        stalled_tracking = 1;
+        stalled_exits.delete();
+        repeat (stalled_times.size() - 8) stalled_exits.push_back(-1);
+      end else if (stalled_tracking) begin
+        if (lane_ready[stalled_lane]) stalled_exits.push_back(cycle + 1);
+        if (!lane_valid[stalled_lane]) begin
+          stalled_tracking = 0;
+          stalled_tracking_end = cycle;
+        end
+      end
+    end
+
     lane_fire = rst_n ? (lane_valid & lane_ready) : 8'h00;
     for (int lane = 0; lane < LANES; lane++) begin
       if (!lane_fire[lane]) continue;
@@ -556,6 +587,8 @@ module mps_tb;
         if (time_value >= 64 && time_value < 128) race_transfer_edge[lane / 2][time_value - 64] = cycle + 1;
       end else if (divert_on[lane] && pixel == divert_pixel[lane]) begin
         record_diverted(lane, time_value);
+      end else if (stalled_on && lane == stalled_lane && pixel == stalled_pixel) begin
+        stalled_times.push_back(time_value);
       end else begin
         model.add_event(lane, pixel, time_value);
       end
@@ -589,7 +622,7 @@ module mps_tb;
     if (s_axil_bvalid && !(axi_busy && axi_write && aw_done && w_done)) begin
       fail("BVALID without an outstanding write");
     end
-    if (s_axil_rvalid && !(axi_busy && !axi_write && ar_done)) begin
+    if (s_axil_rvalid && !(axi_busy && ar_done && (!axi_write || pair_pending && pair_read_first))) begin
       fail("RVALID without an outstanding read");
     end
     if (b_waiting && (!s_axil_bvalid || s_axil_bresp != held_bresp)) begin
@@ -610,7 +643,7 @@ module mps_tb;
     if (w_fire) w_edge = cycle + 1;
     if (ar_fire) ar_edge = cycle + 1;
     b_fire = s_axil_bvalid && s_axil_bready && axi_busy && axi_write && aw_done && w_done;
-    r_fire = s_axil_rvalid && s_axil_rready && axi_busy && !axi_write && ar_done;
+    r_fire = s_axil_rvalid && s_axil_rready && axi_busy && ar_done && (!axi_write || pair_pending && pair_read_first);
     if (b_fire || r_fire) answer_cycle = cycle;
     // edges of the last request beat and of the answer's rise
     if (aw_fire || w_fire || ar_fire) request_beat_cycle = cycle + 1;
@@ -962,12 +995,13 @@ module mps_tb;
 
   // The master moves only just after an axil_clk edge, found from axil_phase
   function automatic void drive_axi();
-    if (axi_edge && b_fire && pair_pending) begin
-      // the write of a pair is answered first, then its read
+    if (axi_edge && pair_pending && (pair_read_first ? r_fire : b_fire)) begin
+      // the first access of a pair is answered, the other follows
       pair_pending = 0;
-      pair_response = sampled_bresp;
-      pair_answer_edge = cycle + 1;
-      axi_write = 0;
+      pair_response = pair_read_first ? sampled_rresp : sampled_bresp;
+      pair_read_data = sampled_rdata;
+      pair_answer_edge = cycle;
+      axi_write = pair_read_first;
     end else if (axi_edge && (b_fire || r_fire)) begin
       axi_busy = 0;
       axi_answer = ANSWER_TAKEN;
@@ -1485,11 +1519,12 @@ module mps_tb;
   endfunction
 
   // A write and a read offered at the same edge, or with their beats held
-  // back by pair_aw_hold, pair_w_hold and pair_ar_hold axil_clk cycles. The
-  // read goes no earlier than the first write beat. A read taken with the
-  // first write beat waits for the write, and a later one is not taken
-  // before the write is answered. Either way the write is answered first
-  // and the read sees the written word.
+  // back by pair_aw_hold, pair_w_hold and pair_ar_hold axil_clk cycles. A
+  // read taken with the first write beat waits for the write, and a later
+  // one is not taken before the write is answered. Either way the write is
+  // answered first and the read sees the written word. A read offered ahead
+  // of both write beats is answered first with the old word, and the write
+  // beats are taken at the next axil_clk edge after its answer.
   task automatic serve_write_with_read(logic [15:0] address, logic [31:0] data, logic [15:0] read_address);
     int answer;
     logic [1:0] response;
@@ -1499,17 +1534,42 @@ module mps_tb;
     bit known;
     int first_hold;
     longint first_edge;
+    logic [1:0] write_response;
     while (axi_request || axi_busy) step(1);
+    first_hold = pair_aw_hold < pair_w_hold ? pair_aw_hold : pair_w_hold;
+    pair_read_first = pair_ar_hold < first_hold;
     pair_request = 1;
     pair_address = read_address;
     serve_axi_start(1, address, data, 4'hf);
     serve_axi_wait(answer, response, read_data);
-    expected = model.write_register(address, data, 4'hf);
-    if (answer != ANSWER_TAKEN || pair_response != expected) begin
-      fail($sformatf("write 0x%04h with a read: answer %0d, write response %b", address, answer, pair_response));
+    write_response = pair_response;
+    if (pair_read_first) begin
+      write_response = response;
+      response = pair_response;
+      read_data = pair_read_data;
+      if (pair_pending) fail($sformatf("read 0x%04h ahead of a write: the write was answered first", read_address));
+      if (aw_edge != pair_answer_edge + 2 || w_edge != pair_answer_edge + 2) begin
+        fail($sformatf("read ahead of a write: answer taken at %0d, write beats at %0d and %0d, expected %0d",
+                       pair_answer_edge, aw_edge, w_edge, pair_answer_edge + 2));
+      end
+      expected = model.read_register(read_address, expected_data, known);
+      if (response != expected || (known && read_data != expected_data)) begin
+        fail($sformatf("read 0x%04h ahead of a write: 0x%08h (%b), expected 0x%08h (%b)",
+                       read_address, read_data, response, expected_data, expected));
+      end
     end
-    first_hold = pair_aw_hold < pair_w_hold ? pair_aw_hold : pair_w_hold;
+    expected = model.write_register(address, data, 4'hf);
+    if (answer != ANSWER_TAKEN || write_response != expected) begin
+      fail($sformatf("write 0x%04h with a read: answer %0d, write response %b", address, answer, write_response));
+    end
     first_edge = aw_edge < w_edge ? aw_edge : w_edge;
+    if (pair_read_first) begin
+      pair_read_first = 0;
+      pair_aw_hold = 0;
+      pair_w_hold = 0;
+      pair_ar_hold = 0;
+      return;
+    end
     if (pair_ar_hold <= first_hold && ar_edge != first_edge) begin
       fail($sformatf("read not taken with the first write beat: AW %0d W %0d AR %0d", aw_edge, w_edge, ar_edge));
     end else if (pair_ar_hold > first_hold && ar_edge <= pair_answer_edge) begin
@@ -2839,6 +2899,7 @@ module mps_tb;
     status_check(32'h0000_0100, 32'h0, "after one event and DRAIN_DELAY 16");
 
     full_rate_lane();
+    phase_write_full_rate();
 
     // markers in a stalled drain: one held, one dropped
     set_traffic(50, 0, 16);
@@ -2941,6 +3002,55 @@ module mps_tb;
     end
   endtask
 
+  // A CTRL.PHASE write while lane 6 runs at full rate, so its lookups are
+  // stalled one cycle in six. Phase 0 and phase 1 of the word send the
+  // events to different macro-pixels, and each event whose requests leave
+  // the lookup register from A0 + 6 on must be counted with the new phase.
+  // The rounds start the lane one cycle apart to move the write across the
+  // six-cycle pattern.
+  task automatic phase_write_full_rate();
+    logic [31:0] word;
+    longint beat_edge;
+    bit old_phase;
+    bit phase_used;
+    int new_count;
+    stalled_lane = 6;
+    stalled_pixel = 210;
+    word = map_word(destination(1, 20), destination(1, 40), destination(1, 5), destination(1, 60));
+    reg_write(map_address(stalled_lane, stalled_pixel), word);
+    for (int round = 0; round < 8; round++) begin
+      step(round);
+      stalled_times.delete();
+      stalled_exits.delete();
+      stalled_full = 0;
+      stalled_tracking_end = -1;
+      stalled_on = 1;
+      for (int k = 0; k < 120; k++) begin
+        script_pixel[stalled_lane].push_back(stalled_pixel);
+        script_time[stalled_lane].push_back(random_below(4096));
+      end
+      while (!stalled_full) step(1);
+
+      old_phase = model.phase;
+      beat_edge = axil_edge_after(10 + random_below(4));
+      timed_write(ADDR_CTRL, {30'b0, !old_phase, model.alt_enable}, beat_edge);
+      stop_traffic();
+      stalled_on = 0;
+
+      if (stalled_tracking_end < 0 || stalled_tracking_end + 2 < beat_edge + PHASE_SEND_EDGE) begin
+        fail($sformatf("phase write at full rate: lookups tracked only to %0d", stalled_tracking_end));
+      end
+      new_count = 0;
+      foreach (stalled_times[k]) begin
+        phase_used = k < stalled_exits.size() && stalled_exits[k] < beat_edge + PHASE_SEND_EDGE ? old_phase : !old_phase;
+        if (phase_used != old_phase) new_count++;
+        count_word(word, stalled_times[k], phase_used);
+      end
+      $display("phase write at full rate: write at %0d, %0d of %0d events in the new phase, %0d lookups tracked",
+               beat_edge, new_count, stalled_times.size(), stalled_exits.size());
+    end
+  endtask
+
   task automatic write_read_pairs();
     write_with_read(map_address(2, 77), 32'h1357_9bdf, map_address(2, 77));
     write_with_read(group_address(40), group_word(5, 900, 2), group_address(40));
@@ -2957,6 +3067,19 @@ module mps_tb;
         0: write_with_read(map_address(k % 8, 90 + k), random_word(), map_address(k % 8, 90 + k));
         1: write_with_read(group_address(40 + k), {5'b0, random_word()} & 32'h07ff_ffff, group_address(40 + k));
         2: write_with_read(ADDR_DRAIN_DELAY, 32'(20 + k), ADDR_DRAIN_DELAY);
+        default: write_with_read(ADDR_CTRL, 32'(k % 2), ADDR_CTRL);
+      endcase
+    end
+
+    // the read ahead of both write beats
+    for (int k = 0; k < 8; k++) begin
+      pair_ar_hold = k / 4;
+      pair_aw_hold = pair_ar_hold + 1 + k % 2;
+      pair_w_hold = pair_ar_hold + 1 + (k / 2) % 2;
+      case (k % 4)
+        0: write_with_read(map_address(k, 60 + k), random_word(), map_address(k, 60 + k));
+        1: write_with_read(group_address(50 + k), {5'b0, random_word()} & 32'h07ff_ffff, group_address(50 + k));
+        2: write_with_read(ADDR_DRAIN_DELAY, 32'(40 + k), ADDR_DRAIN_DELAY);
         default: write_with_read(ADDR_CTRL, 32'(k % 2), ADDR_CTRL);
       endcase
     end
