@@ -265,7 +265,7 @@ Partition    2.0%    0.10% (1.2 mV on VSS), static, at the workload's power at  
 Top          1.0%    0.16% (2.0 mV on VSS) with its TopMetal2 straps as ideal   016
                      supplies; the partitions' power comes from their
                      Liberty, so this is an estimate
-Both         3%      VDD 0.173%, VSS 0.263%, summed by ``make ir-sum``          019
+Both         3%      VDD 0.173%, VSS 0.263%, summed by ``make ir-sum``          020
                      from both levels' sign-off reports
 ===========  ======  =========================================================  ===
 
@@ -350,8 +350,8 @@ Points to note when these views are used:
 Sign-off status
 ---------------
 
-Release 1.0 is commit ``a0ef4ef``. ``SIGNOFF_RELEASE=1 make signoff`` on a
-clean clone of it (run 019) gave ``SIGNOFF PASS`` with the release bars at
+Release 1.0 is commit ``4108209``. ``SIGNOFF_RELEASE=1 make signoff`` on a
+clean clone of it (run 020) gave ``SIGNOFF PASS`` with the release bars at
 both levels: 30 checks at the partition and 31 at the top, DRC and LVS of
 the merged top included, with the partition a black box that passed in its
 own run. The release's DRC runs the kit's main deck only. Run 017 ran the

@@ -483,7 +483,7 @@ cycles of a steady window of at least 2,000 cycles, with the drain time
 reported apart. The bench prints it as
 ``FIGURE sustained_events_per_kcycle N`` (goal at least 3500), and the run
 also gives the activity for power. ``make rate`` runs the same workload on
-the RTL and on the final netlists of both levels. In runs 017 and 019 each
+the RTL and on the final netlists of both levels. In runs 017 and 020 each
 accepted 11,240 events in a window of 3,000 cycles, 3746 events per 1,000
 cycles with ``QUEUE_DEPTH`` 16, and a probe event without contention reached its count
 13 cycles after its lane handshake.

@@ -1,7 +1,7 @@
-Runs 018 and 019: release bars at both levels, release 1.0
-============================================================
+Runs 018 to 020: release bars at both levels, release 1.0
+===========================================================
 
-Both runs are ``SIGNOFF_RELEASE=1 make signoff`` on a fresh clone, with
+All three runs are ``SIGNOFF_RELEASE=1 make signoff`` on a fresh clone, with
 ``build/`` linked to the shared build cache. The layouts are those of run
 016 (commit ``ebdd343``), and no layout stage ran again.
 
@@ -17,11 +17,14 @@ Run    Commit       Change against the run before              Result
                     write and read beats, timed merge and      levels with the release
                     map hold, drain start in traffic, STATUS   bars, 17 of 17 own steps
                     sweep with a sticky bit
+020    ``4108209``  exact phase of each event for a           SIGNOFF PASS at both
+                    CTRL.PHASE write on a stalled lane, a      levels with the release
+                    read offered ahead of both write beats     bars, 17 of 17 own steps
 =====  ===========  ========================================  ==========================
 
-Run 019 is release 1.0. Its excerpts are ``019/make_signoff.txt`` and
-``019/signoff_checks.txt``, and the views' read-back is
-``019/views_check.txt``.
+Run 020 is release 1.0. Its excerpts are ``020/make_signoff.txt`` and
+``020/signoff_checks.txt``, and the views' read-back is
+``020/views_check.txt``.
 
 The release bars
 ----------------
@@ -42,10 +45,10 @@ expectation (for example a merged entry expected at E14, or a read taken
 with the first write beat), and then passed on the RTL. No check failed on
 the RTL. The mutant and coverage figures are those of run 017: 28 of 30 at
 the top (20 of 20 in control logic), 29 of 30 in the partition (19 of 20),
-branches 99.18% and 98.84% (run 019). The 12 bench runs take 15.1 s of RTL
-simulation at the top and 16.8 s in the partition (sign-off's figure, limit
-40 s), and Verilator's C++ for the bench is 9.47e6 bytes, which g++ builds
-in about 20 s.
+branches 99.18% and 98.84% (runs 019 and 020). The 12 bench runs take
+14.1 s of RTL simulation at the top and 13.2 s in the partition in run 020
+(sign-off's figure, limit 40 s), and Verilator's C++ for the bench is
+9.53e6 bytes, which g++ builds in about 20 s.
 
 Views
 -----

@@ -23,4 +23,5 @@ run,what,stage,wns_ns,tns_ns,hold,overflow,drc,area
 016,"both levels closed; every layout check of sign-off passes at both levels",GDS,+0.050,0,+0.021 (flat),0,0,"part 23,348 cells, top 35,859 cells"
 017,"first clean make signoff: SIGNOFF PASS at both levels, 17 own steps pass (commit c72867e)",GDS,+0.050,0,+0.021 (flat),0,0,"part 23,348 cells, top 35,859 cells"
 018,"release bars at both levels: SIGNOFF PASS, 17 own steps pass (commit 0f6f107)",GDS,+0.050,0,+0.021 (flat),0,0,"views with pg_pin Liberty and resolved SDC"
-019,"release 1.0: SIGNOFF PASS at both levels with the release bars, 17 own steps pass (commit a0ef4ef)",GDS,+0.050,0,+0.021 (flat),0,0,"part 23,348 cells, top 35,859 cells"
+019,"release bars at both levels: SIGNOFF PASS, 17 own steps pass (commit a0ef4ef)",GDS,+0.050,0,+0.021 (flat),0,0,"part 23,348 cells, top 35,859 cells"
+020,"release 1.0: SIGNOFF PASS at both levels with the release bars, 17 own steps pass (commit 4108209)",GDS,+0.050,0,+0.021 (flat),0,0,"part 23,348 cells, top 35,859 cells"
