@@ -12,21 +12,12 @@ testbench=${BENCH_TB:-tb/mps_tb.sv}
 # the plain run from zeros.
 seeds=${BENCH_SEEDS:-0}
 
-# The run list, as design.json takes it
-runs=(
-  "+test=workload"
-  "+test=frames"
-  "+test=map_rewrite"
-  "+test=core_reset"
-  "+test=axil_reset"
-  "+test=both_resets"
-  "+test=stream"
-  "+test=binning"
-  "+test=saturation"
-  "+test=control"
-  "+test=credit"
-  "+test=allocator"
-)
+# The run list of design.json, so that both stay the same
+mapfile -t runs < <(python3 -c 'import json; [print(entry) for entry in json.load(open("design.json"))["bench"]["plusargs"]]')
+if [ ${#runs[@]} -eq 0 ]; then
+  echo "bench: no runs in design.json" >&2
+  exit 1
+fi
 
 # run only the named tests, if any are given
 if [ $# -gt 0 ]; then
