@@ -65,6 +65,12 @@ proc extract_corners {label} {
   close $file
   exec openroad -exit -no_init -no_splash -threads 1 $script >@ stdout 2>@ stderr
   file delete $copy $script
+
+  # Nets that repair changes are estimated from placement, all others keep
+  # their extracted values. The estimate is made again before every read,
+  # because diodes and moves after a round's repair leave their nets marked
+  # stale, and the next round's repair would stop on that (EST-0104).
+  estimate_parasitics -placement
   set file [open $raw]
   set text [read $file]
   close $file
@@ -256,9 +262,6 @@ set route_threads 8
 set antenna_rounds 3
 set rounds 2
 
-# Nets that repair changes are estimated from placement, all others keep
-# their extracted values.
-estimate_parasitics -placement
 extract_corners routed
 report_figures "routed, extracted"
 
