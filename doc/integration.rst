@@ -305,7 +305,12 @@ GDS                       ``LEVEL.gds``               Merged by KLayout from the
                                                       the partition's GDS.
 Abstract                  ``LEVEL.lef``               Partition: Metal1 to Metal5 blocked over the
                                                       whole area, TopMetal1 only under its straps,
-                                                      so that the top can route between them. Top:
+                                                      so that the top can route between them. Each
+                                                      pin states the gate and diffusion area that
+                                                      its net reaches inside and, for an input,
+                                                      the largest antenna ratio that the
+                                                      partition's own wires give those gates
+                                                      (``ANTENNAMAXAREACAR``). Top:
                                                       ``write_abstract_lef`` on the final
                                                       database, pins as placed, obstructions
                                                       merged and widened per layer.

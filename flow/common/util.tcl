@@ -239,6 +239,58 @@ proc report_stage {report} {
   tee -append -file $report [list report_checks -path_delay max -from $launch -group_path_count 3 -fields {slew cap fanout} -digits 3]
 }
 
+# Antenna values of library pins
+#
+# The antenna checker takes the largest ANTENNAGATEAREA and ANTENNADIFFAREA
+# that a pin states. odb hands them to Tcl only through its LEF writer, so
+# they are read from the LEF text, keyed by master, pin and kind (gatearea,
+# diffarea or maxareacar).
+proc lef_antenna_values {paths} {
+  set values {}
+  foreach path $paths {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set macro ""
+    set pin ""
+    foreach line [split $text "\n"] {
+      if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+        set pin ""
+        continue
+      }
+      regexp {^\s*PIN\s+(\S+)} $line -> pin
+      if {[regexp {^\s*ANTENNA(GATEAREA|DIFFAREA|MAXAREACAR)\s+([0-9.eE+-]+)} $line -> kind value]} {
+        set key [list $macro $pin [string tolower $kind]]
+        if {![dict exists $values $key] || [dict get $values $key] < $value} {
+          dict set values $key $value
+        }
+      }
+    }
+  }
+  return $values
+}
+
+proc antenna_value {values iterm kind} {
+  set key [list [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName] $kind]
+  return [expr {[dict exists $values $key] ? [dict get $values $key] : 0.0}]
+}
+
+# Cumulative area ratios in a verbose check_antennas report, by net: each
+# gate's ratio on the metal layers, with the limit that applies (a diffusion
+# on the net raises it).
+proc antenna_report_ratios {text} {
+  set ratios {}
+  foreach part [lrange [split [string map [list "\nNet: " "\x01"] "\n$text"] "\x01"] 1 end] {
+    set net [lindex [split $part "\n"] 0]
+    foreach {-> ratio limit} [regexp -all -inline {Cumulative area ratio:\s+([0-9.]+)\s+Required ratio:\s+([0-9.]+) \(Cumulative area\)} $part] {
+      if {$limit > 0} {
+        dict lappend ratios $net [list $ratio $limit]
+      }
+    }
+  }
+  return $ratios
+}
+
 # Net of a port, made if the netlist left the port unconnected
 proc port_net {name} {
   set bterm [[block] findBTerm $name]

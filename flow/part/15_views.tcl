@@ -32,9 +32,69 @@ if {$view eq "lef"} {
     utl::error FLW 150 "no $strap_layer straps found"
   }
 
+  # Antenna values of each pin
+  #
+  # The top's antenna check sees a gate or driver inside the partition only
+  # through the abstract. A pin states the gate area of the cells that its
+  # net reaches, the diffusion area of its driver and diodes, and the largest
+  # cumulative ratio that the partition's own wires give those gates, which
+  # the top's wires add to.
+  set values [lef_antenna_values [list $platform/lef/sg13g2_stdcell.lef $platform/lef/$sram_master.lef]]
+  set antenna_text {}
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set gate 0.0
+    set diffusion 0.0
+    foreach iterm [$net getITerms] {
+      set gate [expr {$gate + [antenna_value $values $iterm gatearea]}]
+      set diffusion [expr {$diffusion + [antenna_value $values $iterm diffarea]}]
+    }
+    set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    set lines {}
+    if {$diffusion > 0} {
+      lappend lines [format "    ANTENNADIFFAREA %.4f LAYER %s ;" $diffusion $layer]
+    }
+    if {$gate > 0} {
+      lappend lines "    ANTENNAMODEL OXIDE1 ;"
+      lappend lines [format "      ANTENNAGATEAREA %.4f LAYER %s ;" $gate $layer]
+      tee -quiet -variable report [list check_antennas -net [$net getName] -verbose]
+      set ratios [antenna_report_ratios $report]
+      set ratio 0.0
+      if {[dict exists $ratios [$net getName]]} {
+        foreach pair [dict get $ratios [$net getName]] {
+          set ratio [expr {max($ratio, [lindex $pair 0])}]
+        }
+      }
+      lappend lines [format "      ANTENNAMAXAREACAR %.2f LAYER %s ;" $ratio $layer]
+    }
+    if {[llength $lines] > 0} {
+      dict set antenna_text [$bterm getName] [join $lines "\n"]
+    }
+  }
+
   set file [open $raw]
   set text [read $file]
   close $file
+
+  # The values go ahead of each pin's PORT.
+  set pin ""
+  set edited {}
+  foreach line [split $text "\n"] {
+    regexp {^  PIN (\S+)$} $line -> pin
+    if {$line eq "    PORT" && [dict exists $antenna_text $pin]} {
+      lappend edited [dict get $antenna_text $pin]
+      dict unset antenna_text $pin
+    }
+    lappend edited $line
+  }
+  if {[dict size $antenna_text] > 0} {
+    utl::error FLW 153 "no PORT found for the antenna values of [dict keys $antenna_text]"
+  }
+  set text [join $edited "\n"]
+
   set obs_start [string first "  OBS" $text]
   set obs_end [string first "  END" $text $obs_start]
   if {$obs_start < 0 || $obs_end < 0} {

@@ -1,4 +1,4 @@
-# Top partition-edge diodes, global route, repair on its parasitics, and antenna repair
+# Top global route, repair on its parasitics, and antenna repair
 source [file join [file dirname [info script]] .. common util.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
@@ -69,15 +69,6 @@ foreach net [[block] getNets] {
 utl::info FLW 211 "$split_index buffers split signal nets over $max_fanout loads"
 detailed_placement
 
-# Diodes at the partition edges
-#
-# The partition's abstract has no antenna values, so the router cannot see a
-# gate inside it or a driver that a net reaches only through it. Each
-# partition input and each top gate driven by a partition output gets a diode
-# beside it, which the router and the antenna check then count.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diode_index 0
-
 # The spine lies between the partitions' edges in the database.
 proc spine_band {} {
   set die [[block] getDieArea]
@@ -95,42 +86,6 @@ proc spine_band {} {
   return [list $low $high]
 }
 lassign [spine_band] spine_low spine_high
-set diode_low [expr {$spine_low + [dbu [lindex $part_halo 1]]}]
-set diode_high [expr {$spine_high - [dbu [expr {[lindex $part_halo 1] + $row_height}]]}]
-
-proc add_diode {net x y} {
-  set inst [odb::dbInst_create [block] $::diode_master diode_part_$::diode_index]
-  [$inst findITerm A] connect $net
-  $inst setLocation [expr {round($x)}] [expr {min(max(round($y), $::diode_low), $::diode_high)}]
-  $inst setPlacementStatus PLACED
-  incr ::diode_index
-}
-
-set driven_gates 0
-foreach part [insts_of_master $part_master] {
-  foreach iterm [$part getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      set box [$iterm getBBox]
-      add_diode $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-          lassign [[$load getInst] getLocation] x y
-          add_diode $net $x $y
-          incr driven_gates
-        }
-      }
-    }
-  }
-}
-utl::info FLW 210 "$diode_index diodes at the partition edges, $driven_gates of them beside gates that partitions drive"
-global_connect
-detailed_placement
-check_placement -verbose
 
 # Metal2 holds the cells' pins and most short hops, so it keeps the most
 # room free for the detailed router. Over a thousand nets span the spine's
@@ -299,6 +254,87 @@ close $report
 # Diodes and jumpers go in ahead of the timing repair, so that it sees their
 # load. A last round catches the nets that the repair routed again.
 repair_antennas sg13g2_antennanp -iterations 5
+
+# Antennas that the router cannot count
+#
+# The router's check leaves out the partition's wires behind each of its
+# inputs, which the abstract states as ANTENNAMAXAREACAR, and a partition
+# input carries up to 80 from inside. Each gate of such a net gets a diode
+# beside it when the ratio on the global route, with the hidden part added,
+# comes within a tenth of the limit. They go in ahead of detailed routing,
+# since the repair stage would route each of those nets again from scratch.
+set hidden_margin 0.1
+set antenna_report [file rootname $::env(REPORT)]_antennas.rpt
+check_antennas -verbose -report_file $antenna_report
+set file [open $antenna_report]
+set ratios [antenna_report_ratios [read $file]]
+close $file
+file delete $antenna_report
+
+set values [lef_antenna_values [concat [list $platform/lef/sg13g2_stdcell.lef] $extra_lefs]]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set row_low [dbu [expr {$spine_y0 + [lindex $part_halo 1]}]]
+set row_high [dbu [expr {$spine_y1 - [lindex $part_halo 1] - $row_height}]]
+
+proc add_diode {net x y} {
+  set inst [odb::dbInst_create [block] $::diode_master antenna_hidden_$::hidden_diodes]
+  [$inst findITerm A] connect $net
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  incr ::hidden_diodes
+}
+
+global_route -start_incremental
+set hidden_diodes 0
+foreach net [[block] getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || ![dict exists $ratios [$net getName]]} {
+    continue
+  }
+  set gates {}
+  set hidden 0.0
+  set protected 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+      set protected 1
+      break
+    }
+    set area [antenna_value $values $iterm gatearea]
+    if {[$iterm isInputSignal] && $area > 0} {
+      lappend gates $iterm
+      set hidden [expr {max($hidden, [antenna_value $values $iterm maxareacar])}]
+    }
+  }
+  if {$protected || [llength $gates] == 0} {
+    continue
+  }
+  set worst 0.0
+  foreach pair [dict get $ratios [$net getName]] {
+    lassign $pair ratio limit
+    set worst [expr {max($worst, ($ratio + $hidden) / $limit)}]
+  }
+  if {$hidden == 0 || $worst <= 1 - $hidden_margin} {
+    continue
+  }
+
+  # Partition inputs face the spine, whose rows the diodes must stay in.
+  foreach iterm $gates {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, $row_low), $row_high)}]
+    } else {
+      lassign [$inst getLocation] x y
+    }
+    add_diode $net $x $y
+  }
+  utl::info FLW 211 [format "%s: %.1f hidden, %.0f%% of the limit, %d diodes" [$net getName] $hidden \
+    [expr {100 * $worst}] [llength $gates]]
+}
+utl::info FLW 212 "$hidden_diodes diodes where the router's antenna ratio leaves out hidden metal"
+global_connect
+detailed_placement
+global_route -end_incremental
 
 # Repair on routed wires
 #
