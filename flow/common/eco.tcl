@@ -103,7 +103,24 @@ proc extract_corners {label} {
 set data_slew_target 0.65
 
 # Sign-off keeps the Liberty limits, so the target is set only while repair
-# runs. A design limit far above the Liberty's leaves those in force.
+# runs. A design limit far above the Liberty's leaves those in force. Nets of
+# input ports are left alone while it holds: their routes can run round a
+# partition, which the placement estimate of a new net cannot see, and on a
+# rebuilt top the buffers that the target put on test_mode came back 0.7 ns
+# slower once routed.
+set port_nets {}
+foreach bterm [[block] getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
+    lappend port_nets [$bterm getNet]
+  }
+}
+
+proc hold_port_nets {held} {
+  foreach net $::port_nets {
+    $net setDoNotTouch $held
+  }
+}
+
 proc slew_target {on} {
   set_max_transition [expr {$on ? $::data_slew_target : 1000}] [current_design]
 }
@@ -277,8 +294,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # route leaves incomplete at some pins (RSZ-0074, and GRT-0703 at a
   # partition pin).
   slew_target 1
+  hold_port_nets 1
   repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
   size_up_misses
+  hold_port_nets 0
   slew_target 0
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
