@@ -12,6 +12,15 @@ if {[info procs router_view] eq ""} {
   proc router_view {open} {}
 }
 
+# antenna_edits, if the caller defines it, adds diodes on the routed wires
+# and returns their count. Each round legalizes them and routes their nets
+# again.
+if {[info procs antenna_edits] eq ""} {
+  proc antenna_edits {} {
+    return 0
+  }
+}
+
 set_thread_count $threads
 
 # Three corners in one session
@@ -176,6 +185,27 @@ proc net_pins {} {
   return $pins
 }
 
+# Only new and resized cells move in legalization.
+proc legalize_changes {cells_before} {
+  set status {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      continue
+    }
+    dict set status $name [$inst getPlacementStatus]
+    if {[dict exists $cells_before $name] &&
+        [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {name value} $status {
+    [[block] findInst $name] setPlacementStatus $value
+  }
+  check_placement -verbose
+}
+
 # Drivers over a limit
 #
 # repair_design judges a net by its own wire estimate, which reads lighter
@@ -304,24 +334,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   size_up_misses
   report_figures "round $round, repaired"
 
-  # Only new and resized cells move in legalization.
-  set status {}
-  foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
-      continue
-    }
-    dict set status $name [$inst getPlacementStatus]
-    if {[dict exists $cells_before $name] &&
-        [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  dict for {name value} $status {
-    [[block] findInst $name] setPlacementStatus $value
-  }
-  check_placement -verbose
+  legalize_changes $cells_before
 
   # Wires of changed nets
   #
@@ -369,6 +382,25 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # route until the check passes.
   set_thread_count $route_threads
   detailed_route -output_drc [file rootname $::env(REPORT)]_drc.rpt -droute_end_iter 64 -verbose 1
+
+  # The new diodes' nets lose their wires and are routed again, as above.
+  set cells_routed [cell_state]
+  if {[antenna_edits] > 0} {
+    legalize_changes $cells_routed
+    foreach inst [[block] getInsts] {
+      if {[dict exists $cells_routed [$inst getName]]} {
+        continue
+      }
+      set wire [[[$inst findITerm A] getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    router_view 1
+    global_route -congestion_iterations 50
+    router_view 0
+    detailed_route -output_drc [file rootname $::env(REPORT)]_drc.rpt -droute_end_iter 64 -verbose 1
+  }
   for {set antenna_round 0} {$antenna_round < $antenna_rounds && [check_antennas] > 0} {incr antenna_round} {
     repair_antennas sg13g2_antennanp -iterations 5
     detailed_route -output_drc [file rootname $::env(REPORT)]_drc.rpt -droute_end_iter 64 -verbose 1

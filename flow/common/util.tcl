@@ -291,6 +291,91 @@ proc antenna_report_ratios {text} {
   return $ratios
 }
 
+# Diodes for antenna metal that the router cannot count
+#
+# The router's check leaves out the metal of a port's own pin shape, and a
+# block's wires behind each of its inputs, which the block's abstract states
+# as ANTENNAMAXAREACAR. Each gate of such a net gets a diode beside it when
+# the router's ratio, with the hidden part added, comes within margin (a
+# fraction) of the limit. A diode beside a block pin is kept between the y
+# positions low and high (dbu). The diodes are left for the caller to
+# legalize and route, and their count is returned.
+proc hidden_antenna_diodes {margin low high prefix} {
+  set path [file rootname $::env(OUT)]_antennas.rpt
+  check_antennas -verbose -report_file $path
+  set file [open $path]
+  set ratios [antenna_report_ratios [read $file]]
+  close $file
+  file delete $path
+
+  set values [lef_antenna_values [concat [list $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef] $::extra_lefs]]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set added 0
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || ![dict exists $ratios [$net getName]]} {
+      continue
+    }
+    set gates {}
+    set gate_area 0.0
+    set hidden 0.0
+    set protected 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        set protected 1
+        break
+      }
+      set area [antenna_value $values $iterm gatearea]
+      if {[$iterm isInputSignal] && $area > 0} {
+        lappend gates $iterm
+        set gate_area [expr {$gate_area + $area}]
+        set hidden [expr {max($hidden, [antenna_value $values $iterm maxareacar])}]
+      }
+    }
+    if {$protected || [llength $gates] == 0} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set pin_area 0.0
+        foreach bpin [$bterm getBPins] {
+          foreach box [$bpin getBoxes] {
+            set pin_area [expr {$pin_area + [microns [$box getDX]] * [microns [$box getDY]]}]
+          }
+        }
+        set hidden [expr {max($hidden, $pin_area / $gate_area)}]
+      }
+    }
+    set worst 0.0
+    foreach pair [dict get $ratios [$net getName]] {
+      lassign $pair ratio limit
+      set worst [expr {max($worst, ($ratio + $hidden) / $limit)}]
+    }
+    if {$hidden == 0 || $worst <= 1 - $margin} {
+      continue
+    }
+
+    foreach iterm $gates {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, $low), $high)}]
+      } else {
+        lassign [$inst getLocation] x y
+      }
+      set diode [odb::dbInst_create [block] $master $prefix$added]
+      [$diode findITerm A] connect $net
+      $diode setLocation [expr {round($x)}] [expr {round($y)}]
+      $diode setPlacementStatus PLACED
+      incr added
+    }
+    utl::info FLW 211 [format "%s: %.1f hidden, %.0f%% of the limit, %d diodes" [$net getName] $hidden \
+      [expr {100 * $worst}] [llength $gates]]
+  }
+  utl::info FLW 212 "$added diodes where the router's antenna ratio leaves out hidden metal"
+  return $added
+}
+
 # Net of a port, made if the netlist left the port unconnected
 proc port_net {name} {
   set bterm [[block] findBTerm $name]

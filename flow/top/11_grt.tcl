@@ -257,81 +257,14 @@ repair_antennas sg13g2_antennanp -iterations 5
 
 # Antennas that the router cannot count
 #
-# The router's check leaves out the partition's wires behind each of its
-# inputs, which the abstract states as ANTENNAMAXAREACAR, and a partition
-# input carries up to 80 from inside. Each gate of such a net gets a diode
-# beside it when the ratio on the global route, with the hidden part added,
-# comes within a tenth of the limit. They go in ahead of detailed routing,
-# since the repair stage would route each of those nets again from scratch.
-set hidden_margin 0.1
-set antenna_report [file rootname $::env(REPORT)]_antennas.rpt
-check_antennas -verbose -report_file $antenna_report
-set file [open $antenna_report]
-set ratios [antenna_report_ratios [read $file]]
-close $file
-file delete $antenna_report
-
-set values [lef_antenna_values [concat [list $platform/lef/sg13g2_stdcell.lef] $extra_lefs]]
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set row_low [dbu [expr {$spine_y0 + [lindex $part_halo 1]}]]
-set row_high [dbu [expr {$spine_y1 - [lindex $part_halo 1] - $row_height}]]
-
-proc add_diode {net x y} {
-  set inst [odb::dbInst_create [block] $::diode_master antenna_hidden_$::hidden_diodes]
-  [$inst findITerm A] connect $net
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
-  incr ::hidden_diodes
-}
-
+# A TopMetal1 port pin alone gives an input buffer a ratio of about 30, and a
+# partition input carries up to 80 from inside. Most such nets get their
+# diodes here, ahead of detailed routing. The global route's ratios are only
+# a guide, so the repair stage checks the routed wires again.
+set part_rows [list [dbu [expr {$spine_y0 + [lindex $part_halo 1]}]] \
+                    [dbu [expr {$spine_y1 - [lindex $part_halo 1] - $row_height}]]]
 global_route -start_incremental
-set hidden_diodes 0
-foreach net [[block] getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK} || ![dict exists $ratios [$net getName]]} {
-    continue
-  }
-  set gates {}
-  set hidden 0.0
-  set protected 0
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
-      set protected 1
-      break
-    }
-    set area [antenna_value $values $iterm gatearea]
-    if {[$iterm isInputSignal] && $area > 0} {
-      lappend gates $iterm
-      set hidden [expr {max($hidden, [antenna_value $values $iterm maxareacar])}]
-    }
-  }
-  if {$protected || [llength $gates] == 0} {
-    continue
-  }
-  set worst 0.0
-  foreach pair [dict get $ratios [$net getName]] {
-    lassign $pair ratio limit
-    set worst [expr {max($worst, ($ratio + $hidden) / $limit)}]
-  }
-  if {$hidden == 0 || $worst <= 1 - $hidden_margin} {
-    continue
-  }
-
-  # Partition inputs face the spine, whose rows the diodes must stay in.
-  foreach iterm $gates {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
-      set box [$iterm getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, $row_low), $row_high)}]
-    } else {
-      lassign [$inst getLocation] x y
-    }
-    add_diode $net $x $y
-  }
-  utl::info FLW 211 [format "%s: %.1f hidden, %.0f%% of the limit, %d diodes" [$net getName] $hidden \
-    [expr {100 * $worst}] [llength $gates]]
-}
-utl::info FLW 212 "$hidden_diodes diodes where the router's antenna ratio leaves out hidden metal"
+hidden_antenna_diodes 0.1 {*}$part_rows antenna_hidden_
 global_connect
 detailed_placement
 global_route -end_incremental

@@ -9,16 +9,12 @@ proc router_view {open} {
   [[ord::get_db] findMaster $::part_master] setType [expr {$open ? "CORE" : "BLOCK"}]
 }
 
-# The second round's repair stopped with EST-0104 (inconsistent parasitics
-# state), because the first round's detailed route and diodes change the
-# database outside the estimator's watch. The antenna check is the last call
-# before each extraction, so the estimate is made again there, ahead of the
-# extracted values, as it is ahead of the first round.
-rename check_antennas check_antennas_routed
-proc check_antennas {args} {
-  set count [check_antennas_routed {*}$args]
-  estimate_parasitics -placement
-  return $count
+# Antennas that the router cannot count, as at global route, now on the
+# routed wires. The diodes go beside partition pins in the spine's rows.
+proc antenna_edits {} {
+  set low [dbu [expr {$::spine_y0 + [lindex $::part_halo 1]}]]
+  set high [dbu [expr {$::spine_y1 - [lindex $::part_halo 1] - $::row_height}]]
+  return [hidden_antenna_diodes 0.1 $low $high antenna_routed_${::round}_]
 }
 
 source [file join [file dirname [info script]] .. common eco.tcl]
