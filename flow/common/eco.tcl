@@ -21,6 +21,16 @@ if {[info procs antenna_edits] eq ""} {
   }
 }
 
+# clock_balance, if the caller defines it, measures the spread of clock
+# arrivals on the extracted wires. With 1 it also adds clock buffers to bring
+# the spread within its goal; either way it returns how many buffers that
+# takes. Each round legalizes them and routes their nets again.
+if {[info procs clock_balance] eq ""} {
+  proc clock_balance {apply} {
+    return 0
+  }
+}
+
 set_thread_count $threads
 
 # Three corners in one session
@@ -96,6 +106,7 @@ proc extract_corners {label} {
     file delete $path
   }
   file delete $raw
+  report_parasitic_annotation
 
   # The port budgets refer to the register nearest the mean clock arrival,
   # which the SDC picks as it is read, so it is read again on these wires as
@@ -264,34 +275,20 @@ proc size_up_misses {} {
   }
 }
 
-# Fanout as sign-off counts it
-#
-# The timer here counts an antenna diode as a load, and sign-off does not,
-# so the count is made on the database without them.
-set max_fanout 8
-
+# Drivers over the fanout limit, counted as sign-off counts them (util.tcl)
 proc fanout_misses {} {
   set drivers {}
   foreach net [[block] getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
-    set driver ""
-    set loads 0
+    if {[net_fanout $net] <= $::max_fanout} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
-        incr loads
+        lappend drivers $iterm
       }
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
-        incr loads
-      }
-    }
-    if {$driver ne "" && $loads > $::max_fanout} {
-      lappend drivers $driver
     }
   }
   return $drivers
@@ -309,15 +306,41 @@ set route_threads 8
 set antenna_rounds 3
 set rounds 2
 
+# Names of the tree's nets and buffers
+#
+# The tree builder names the nets and buffers behind a clock gate after the
+# gate's net and keeps the escape of its slash, as in
+# clknet_0_u_xbar\/g_slot\[9\].slot_clk, where the netlist's own names have
+# none. Written to SPEF and read back with the divider that flat names need,
+# such a name comes back without that escape, so neither this stage nor the
+# views found those wires, and the gated branches were timed without them:
+# the release 1.1 candidate's partition view gave 1.741 ns for its longest
+# clock path, where the flat check put its latest GROUP registers about
+# 1.88 ns behind the partition's pin. The names drop the escape before the
+# first extraction.
+proc plain_names {} {
+  set count 0
+  foreach object [concat [[block] getNets] [[block] getInsts]] {
+    set name [$object getName]
+    if {[string first "\\/" $name] >= 0} {
+      $object rename [string map [list "\\/" "/"] $name]
+      incr count
+    }
+  }
+  return $count
+}
+utl::info FLW 134 "[plain_names] names of nets and cells lose the escape of a slash"
+
 extract_corners routed
 report_figures "routed, extracted"
 
 for {set round 1} {$round <= $rounds} {incr round} {
-  if {$round > 1 && [timing_clean]} {
+  if {$round > 1 && [timing_clean] && [clock_balance 0] == 0} {
     break
   }
   set cells_before [cell_state]
   set pins_before [net_pins]
+  clock_balance 1
 
   # Repair runs with no incremental global route open. Inside one, the
   # resizer takes a changed net's tree from the router, which the detailed
@@ -416,6 +439,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     $violations routing violations, $antennas antenna violations"
   close $report
 }
+clock_balance 0
 
 global_connect
 check_placement -verbose

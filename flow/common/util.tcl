@@ -239,6 +239,84 @@ proc report_stage {report} {
   tee -append -file $report [list report_checks -path_delay max -from $launch -group_path_count 3 -fields {slew cap fanout} -digits 3]
 }
 
+# Fanout as sign-off counts it
+#
+# The kit's Liberty limits every output to 8 loads. Sign-off counts the input
+# pins of cells other than antenna diodes, and output ports, so both the
+# split below and the repair stage's check count the same way.
+set max_fanout 8
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc net_fanout {net} {
+  set count [llength [net_loads $net]]
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Synthesis can leave a buffer with more loads than the limit (one in the
+# drain had 10), and no later repair splits a net for fanout. Each signal net
+# over the limit keeps some of its loads, its output ports among them, and
+# hands the rest, in groups of up to the limit, to new buffers at their
+# centre. Returns the number of buffers.
+proc split_fanout {buffer_cell} {
+  set split_index 0
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set count [net_fanout $net]
+    if {$count <= $::max_fanout} {
+      continue
+    }
+    set groups 1
+    while {$count - ($::max_fanout - $groups) > $::max_fanout * $groups} {
+      incr groups
+    }
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+        lappend loads $pin
+      }
+    }
+    set ports [expr {$count - [llength $loads]}]
+    set keep [expr {$::max_fanout - $groups - $ports}]
+    if {$keep < 0} {
+      utl::error FLW 213 "[$net getName] drives $ports output ports, too many to split"
+    }
+    set moved [lrange $loads $keep end]
+    for {set group 0} {$group < $groups} {incr group} {
+      set pins [lrange $moved [expr {$group * $::max_fanout}] [expr {($group + 1) * $::max_fanout - 1}]]
+      set x 0.0
+      set y 0.0
+      foreach pin $pins {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+      }
+      set x [microns [expr {$x / [llength $pins]}]]
+      set y [microns [expr {$y / [llength $pins]}]]
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -load_pins $pins \
+        -location [list $x $y] -buffer_name fanout_split_$split_index -net_name fanout_split_net_$split_index
+      incr split_index
+    }
+  }
+  utl::info FLW 214 "$split_index buffers split signal nets over $::max_fanout loads"
+  return $split_index
+}
+
 # Antenna values of library pins
 #
 # The antenna checker takes the largest ANTENNAGATEAREA and ANTENNADIFFAREA

@@ -23,6 +23,10 @@ read_flow_sdc $::env(SDC)
 set_routing_layers -signal [join $signal_layers -]
 set_wire_parasitics
 
+# Fanout over the kit's limit is split ahead of routing (util.tcl).
+split_fanout sg13g2_buf_4
+detailed_placement
+
 # Metal2 holds the cells' pins and most short hops, so it keeps the most
 # room free for the detailed router. Metal3 gives up 0.45: at 0.5, one
 # gcell over the GROUP read multiplexers at the south edge stayed a track

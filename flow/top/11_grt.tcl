@@ -27,46 +27,8 @@ read_flow_sdc $::env(SDC)
 set_routing_layers -signal [join $signal_layers -]
 set_wire_parasitics
 
-# Fanout
-#
-# Synthesis left one buffer in the drain with 10 loads, over the kit's limit
-# of 8, and no later repair splits a net for fanout. Each signal net over 8
-# loads keeps some of them and hands the rest, in groups of up to 8, to new
-# buffers at their centre. This runs ahead of the diodes, which the limit
-# does not count.
-set max_fanout 8
-set split_index 0
-foreach net [[block] getNets] {
-  if {[$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set loads [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"]
-  set count [llength $loads]
-  if {$count <= $max_fanout} {
-    continue
-  }
-  set groups 1
-  while {$count - ($max_fanout - $groups) > $max_fanout * $groups} {
-    incr groups
-  }
-  set moved [lrange $loads [expr {$max_fanout - $groups}] end]
-  for {set group 0} {$group < $groups} {incr group} {
-    set pins [lrange $moved [expr {$group * $max_fanout}] [expr {($group + 1) * $max_fanout - 1}]]
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] pin_x pin_y
-      set x [expr {$x + $pin_x}]
-      set y [expr {$y + $pin_y}]
-    }
-    set x [microns [expr {$x / [llength $pins]}]]
-    set y [microns [expr {$y / [llength $pins]}]]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $pins \
-      -location [list $x $y] -buffer_name fanout_split_$split_index -net_name fanout_split_net_$split_index
-    incr split_index
-  }
-}
-utl::info FLW 211 "$split_index buffers split signal nets over $max_fanout loads"
+# Fanout over the kit's limit is split ahead of routing (util.tcl).
+split_fanout sg13g2_buf_4
 detailed_placement
 
 # The spine lies between the partitions' edges in the database.
