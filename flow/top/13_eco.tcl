@@ -25,14 +25,15 @@ proc antenna_edits {} {
 # partitions' chains 0.05 ns slower, so its earliest spine registers sat
 # 0.630 ns ahead of the latest partition register at the slow corner (run
 # 024), against the 0.6 ns skew budget. Here, on the extracted wires, the
-# spread is taken over the spine's register clock pins and, for each
-# partition, its pin's arrival plus the view's shortest and longest clock
-# tree paths. Where it is over the goal, buffers go at the head of the root
-# chain, which feeds every register of clk on the spine, gated or not, and
-# leaves the partitions' chains and the divided clock's gate as they are. The
-# goal keeps 0.1 ns of the budget for what this estimate leaves out: the
-# partitions' own wires, which the view reduces to two figures, and the
-# wires of the round's repair, which are estimated until routed.
+# arrivals are taken by chain: the spine's registers of clk behind the root
+# chain, each partition's registers as its pin's arrival plus the view's
+# shortest and longest clock tree paths, and the divided clock's registers,
+# whose gate sits on the port. While the spread is over the goal, a buffer
+# goes at the head of the chain whose registers come earliest, as long as
+# each one narrows the spread. The goal keeps 0.1 ns of the budget for what
+# this estimate leaves out: the partitions' own wires, which the view
+# reduces to two figures, and the wires of the round's repair, which are
+# estimated until routed.
 set clock_spread_goal 0.5
 set clock_buffer_master sg13g2_buf_8
 set clock_buffers 0
@@ -62,9 +63,9 @@ proc clock_balance {apply} {
   return $count
 }
 
-# Late rises at the slow corner, counted from the clock port: the registers that the root chain feeds, the
-# divided clock's registers, and the partitions' registers, each as a
-# {low high} pair.
+# Late rises at the slow corner, counted from the clock port, as a {low high}
+# pair for each chain: root, each partition, and divided for the registers
+# of the generated clocks.
 proc clock_window {} {
   set divided {}
   foreach clock [all_clocks] {
@@ -74,69 +75,72 @@ proc clock_window {} {
       }
     }
   }
-  set moving {}
-  set fixed {}
+  set origin [get_property [sta::get_port_pin [get_ports clk]] arrival_max_rise]
+  set values {root {} divided {}}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
       continue
     }
-    set arrival [get_property $pin arrival_max_rise]
-    if {[dict exists $divided [get_full_name $pin]]} {
-      lappend fixed $arrival
-    } else {
-      lappend moving $arrival
-    }
+    set label [expr {[dict exists $divided [get_full_name $pin]] ? "divided" : "root"}]
+    dict lappend values $label [expr {[get_property $pin arrival_max_rise] - $origin}]
   }
-  set origin [get_property [sta::get_port_pin [get_ports clk]] arrival_max_rise]
-  set moving [lmap value $moving {expr {$value - $origin}}]
-  set fixed [lmap value $fixed {expr {$value - $origin}}]
   set paths [view_clock_paths]
-  set part {}
   foreach inst [insts_of_master $::part_master] {
     set arrival [expr {[get_property [get_pins [$inst getName]/clk] arrival_max_rise] - $origin}]
-    lappend part [expr {$arrival + [dict get $paths min]}] [expr {$arrival + [dict get $paths max]}]
+    dict set values [$inst getName] [list [expr {$arrival + [dict get $paths min]}] [expr {$arrival + [dict get $paths max]}]]
   }
-  if {[llength $moving] == 0 || [llength $part] == 0} {
+  if {[llength [dict get $values root]] == 0 || [dict size $values] < 3} {
     utl::error FLW 221 "no spine or partition clock pins to balance"
   }
   set window {}
-  foreach values [list $moving $fixed $part] {
-    if {[llength $values] == 0} {
-      lappend window {}
-    } else {
-      lappend window [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  dict for {label list} $values {
+    if {[llength $list] > 0} {
+      dict set window $label [list [tcl::mathfunc::min {*}$list] [tcl::mathfunc::max {*}$list]]
     }
   }
   return $window
 }
 
-# The spread once the root chain's registers are later by delay
-proc window_spread {window delay} {
-  lassign $window moving fixed part
-  set lows [list [expr {[lindex $moving 0] + $delay}] [lindex $part 0]]
-  set highs [list [expr {[lindex $moving 1] + $delay}] [lindex $part 1]]
-  if {[llength $fixed] > 0} {
-    lappend lows [lindex $fixed 0]
-    lappend highs [lindex $fixed 1]
+# The spread, with one chain's registers later by a delay
+proc window_spread {window {label ""} {delay 0.0}} {
+  set lows {}
+  set highs {}
+  dict for {name pair} $window {
+    set shift [expr {$name eq $label ? $delay : 0.0}]
+    lappend lows [expr {[lindex $pair 0] + $shift}]
+    lappend highs [expr {[lindex $pair 1] + $shift}]
   }
   return [expr {[tcl::mathfunc::max {*}$highs] - [tcl::mathfunc::min {*}$lows]}]
 }
 
-# One more buffer between the clock port and the root chain's head
-proc extend_root_chain {} {
+# The chain whose registers come earliest, or "" if that is the divided clock
+proc earliest_chain {window} {
+  set best ""
+  set low 1e9
+  dict for {name pair} $window {
+    if {[lindex $pair 0] < $low} {
+      set low [lindex $pair 0]
+      set best $name
+    }
+  }
+  return [expr {$best eq "divided" ? "" : $best}]
+}
+
+# One more buffer between the clock port and a chain's head
+proc extend_chain {label} {
   set port_net [[[block] findBTerm clk] getNet]
   set head ""
   foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal] && [string match clkbuf_root_* [[$iterm getInst] getName]]} {
+    if {[$iterm isInputSignal] && [string match clkbuf_${label}_* [[$iterm getInst] getName]]} {
       set head [$iterm getInst]
     }
   }
   if {$head eq ""} {
-    utl::error FLW 222 "no root chain buffer on [$port_net getName]"
+    utl::error FLW 222 "no $label chain buffer on [$port_net getName]"
   }
   set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $::clock_buffer_master] \
-    clkbuf_root_eco_$::clock_buffers]
-  set net [odb::dbNet_create [block] clknet_root_eco_$::clock_buffers]
+    clkbuf_${label}_eco_$::clock_buffers]
+  set net [odb::dbNet_create [block] clknet_${label}_eco_$::clock_buffers]
   $net setSigType CLOCK
   [$head findITerm A] disconnect
   [$inst findITerm A] connect $port_net
@@ -149,73 +153,64 @@ proc extend_root_chain {} {
   return $inst
 }
 
-# The fewest stages that bring the spread within the goal, or if none does,
-# the count with the least spread, which may be none, on a guess of a stage's
-# delay
-proc best_count {window stage} {
-  set best 0
-  for {set count 1} {$count <= 8} {incr count} {
-    set value [window_spread $window [expr {$count * $stage}]]
-    if {$value <= $::clock_spread_goal} {
-      return $count
-    }
-    if {$value < [window_spread $window [expr {$best * $stage}]] - 0.005} {
-      set best $count
+proc remove_chain_buffer {inst} {
+  set port_net [[$inst findITerm A] getNet]
+  set net [[$inst findITerm X] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $port_net
     }
   }
-  return $best
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr ::clock_buffers -1
 }
 
 proc report_window {window label} {
   set report [open $::env(REPORT) a]
-  puts $report [format "clock window %s, slow, late rise: root chain's registers %s ns, divided clock's %s ns, partitions' %s ns, spread %.3f ns (goal %.2f ns)" \
-    $label \
-    [join [lmap value [lindex $window 0] {format %.3f $value}] " to "] \
-    [join [lmap value [lindex $window 1] {format %.3f $value}] " to "] \
-    [join [lmap value [lindex $window 2] {format %.3f $value}] " to "] \
-    [window_spread $window 0.0] $::clock_spread_goal]
+  puts $report [format "clock window %s, slow, late rise, spread %.3f ns (goal %.2f ns):" \
+    $label [window_spread $window] $::clock_spread_goal]
+  dict for {name pair} $window {
+    puts $report [format "  %-8s %.3f to %.3f ns" $name {*}$pair]
+  }
   close $report
 }
 
 # Buffers go on one at a time, each measured with its new nets still
-# unrouted, while the spread is over the goal and each one narrows it. The
-# check alone guesses the count from the last stage measured.
+# unrouted. The check alone guesses from the last stage measured whether a
+# buffer would narrow the spread.
 proc balance_clock {apply} {
   set window [clock_window]
-  set spread [window_spread $window 0.0]
+  set spread [window_spread $window]
   report_window $window [expr {$apply ? "before balance" : "on the extracted wires"}]
   if {$spread <= $::clock_spread_goal} {
     return 0
   }
   if {!$apply} {
-    return [best_count $window $::clock_stage]
+    set label [earliest_chain $window]
+    return [expr {$label ne "" && [window_spread $window $label $::clock_stage] < $spread - 0.005}]
   }
-  set added 0
-  while {$added < 8 && $spread > $::clock_spread_goal} {
-    set inst [extend_root_chain]
-    set next [clock_window]
-    set next_spread [window_spread $next 0.0]
-    if {$next_spread > $spread - 0.005} {
-      set port_net [[$inst findITerm A] getNet]
-      set net [[$inst findITerm X] getNet]
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm disconnect
-          $iterm connect $port_net
-        }
-      }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-      incr ::clock_buffers -1
+  set added {}
+  while {[llength $added] < 12 && $spread > $::clock_spread_goal} {
+    set label [earliest_chain $window]
+    if {$label eq ""} {
       break
     }
-    set ::clock_stage [expr {[lindex $next 0 0] - [lindex $window 0 0]}]
+    set inst [extend_chain $label]
+    set next [clock_window]
+    set next_spread [window_spread $next]
+    if {$next_spread > $spread - 0.005} {
+      remove_chain_buffer $inst
+      break
+    }
+    set ::clock_stage [expr {[lindex [dict get $next $label] 0] - [lindex [dict get $window $label] 0]}]
     set window $next
     set spread $next_spread
-    incr added
+    lappend added $label
   }
-  report_window $window "after $added buffers at the root chain's head, new nets unrouted"
-  return $added
+  report_window $window "after [llength $added] buffers at chain heads ([join $added {, }]), new nets unrouted"
+  return [llength $added]
 }
 
 source [file join [file dirname [info script]] .. common eco.tcl]
