@@ -56,10 +56,22 @@ proc view_clock_paths {} {
 
 # The spread is judged as the flat check judges it: arrivals from the clock
 # port, without the OCV derates, which are put back afterwards.
+#
+# Buffers that go in, or come out again, leave the estimator's record of the
+# nets behind the database (EST-0104 in the repair that followed), so the
+# wires are extracted and read again after any edit, with a fresh estimate
+# for the new nets, which have no wires yet.
+set clock_edits 0
+
 proc clock_balance {apply} {
   unset_timing_derate
+  set edits $::clock_edits
   set count [balance_clock $apply]
-  read_flow_sdc $::env(SDC)
+  if {$::clock_edits != $edits} {
+    extract_corners balanced_$::round
+  } else {
+    read_flow_sdc $::env(SDC)
+  }
   return $count
 }
 
@@ -150,6 +162,7 @@ proc extend_chain {label} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   incr ::clock_buffers
+  incr ::clock_edits
   return $inst
 }
 
@@ -165,6 +178,7 @@ proc remove_chain_buffer {inst} {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
   incr ::clock_buffers -1
+  incr ::clock_edits
 }
 
 proc report_window {window label} {
@@ -200,7 +214,8 @@ proc balance_clock {apply} {
     set inst [extend_chain $label]
     set next [clock_window]
     set next_spread [window_spread $next]
-    if {$next_spread > $spread - 0.005} {
+    utl::info FLW 224 [format "a buffer on the %s chain: spread %.3f ns to %.3f ns" $label $spread $next_spread]
+    if {$next_spread > $spread - 0.002} {
       remove_chain_buffer $inst
       break
     }
