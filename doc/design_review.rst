@@ -205,7 +205,11 @@ each reset in mid-traffic, and found them identical cycle for cycle.
        (0.264 ns before the split margin changed). Run 024: flat hold at the
        fast corner +0.020 ns, but a flat spread of 0.630 ns at the slow
        corner, over 0.6 ns, set by the spine's early gated slot registers.
-       That part of the finding is open (``signoff/pending``).
+       Run 025: the gated branches' extracted wires are read in the repair
+       stage and the views, and the top's repair stage balances its chains
+       on them; flat spread 0.584 ns at the slow corner, within 0.6 ns. The
+       shares of the plan are not met once routed: the partition's own
+       registers spread over 0.476 ns and the spine's over 0.440 ns.
    * - G2
      - The plan's 85 mW of clock power did not fit beside the SRAM energy
        that the workload's steady rates give (about 85 mW), inside 154.45 mW.

@@ -91,14 +91,19 @@ to each partition's clock pin and to the root of the spine's register tree.
 The clock gate that makes ``axil_clk`` sits beside the port, with a chain of
 its own behind it. The chains are lengthened until the spine's registers
 arrive one partition latency after the partition pins, so every flop and SRAM
-clock pin of both levels sees about the same insertion delay.
+clock pin of both levels sees about the same insertion delay. The top's repair
+stage then takes the arrivals again on the extracted wires, for the spine's
+registers and for each partition (its pin plus the view's shortest and
+longest clock tree paths), and puts a buffer at the head of the chain that
+comes earliest while that narrows the spread. In run 025 it put one on the
+``u_part3`` chain and one on the ``u_part0`` chain.
 
 From release 1.1 on, the register arrays that load in few cycles (skid
 entries, slot registers and stream FIFO words in the spine, lane FIFO
 entries, queue entries and GROUP registers in each partition) are clocked
 through 344 clock gates (``sg13g2_lgcp_1``), 88 in the spine and 64 in each
-partition. The figures below for run 024 include the gate stage. Nothing
-about the gates is seen at the ports.
+partition. The figures below for runs 024 and 026 include the gate stage.
+Nothing about the gates is seen at the ports.
 
 The front end and the DSP share our clock root, so their own trees should
 end at our insertion delay. Measured flat, with both levels' netlists and
@@ -112,11 +117,18 @@ slow    3.159          3.451           0.292      016
 fast    1.309          1.458           0.149      016
 slow    2.867          3.497           0.630      024
 fast    1.193          1.458           0.265      024
+slow    3.155          3.739           0.584      026
+fast    1.304          1.552           0.248      026
 ======  =============  ==============  =========  ===
 
-Run 016 is release 1.0 and run 024 the release 1.1 candidate, whose skew at
-the slow corner is over the 0.6 ns target. Its earliest pins are slot
-registers of the spine behind their clock gates.
+Run 016 is release 1.0 and run 026 release 1.1. Run 024 was an earlier
+candidate for release 1.1, whose skew at the slow corner was over the
+0.6 ns target, with slot registers of the spine behind their clock gates
+earliest. In release 1.1 the spread is set mostly inside the partition: its
+own registers spread over 0.476 ns from its clock pin (1.528 to 2.004 ns at
+the slow corner, the view's clock tree paths), the latest being a GROUP
+register whose gated branch has a trim buffer after a long wire. That
+leaves 0.016 ns of the 0.6 ns target at the slow corner.
 
 The typical corner has not been measured. The top's Liberty also carries
 minimum and maximum clock tree path values, but at the typical corner the

@@ -29,3 +29,5 @@ run,what,stage,wns_ns,tns_ns,hold,overflow,drc,area
 022,"trial partition with clock gates (RTL 46d1663, repair stage of f603fb4): 23.59 mW against 29.89 mW; split margin 0.15 ns and Metal3 at 0.45 from it",GDS,+0.472,0,+0.026,0,0,"part 21,509 cells, 315,952 um2"
 023,"release 1.1 build from a clean clone of f603fb4, carried to ee2814a through the top's fanout split and second repair round",GDS,+0.200,0,+0.026,0,0,"part 21,698 cells (317,828 um2), top 512,163 um2"
 024,"release bars on the release 1.1 candidate (f162f84): SIGNOFF PASS at both levels, 117.61 mW; own flat clock spread 0.630 ns over 0.6 ns",GDS,+0.200,0,+0.020 (flat),0,0,"part 21,698 cells, top 34,743 cells"
+025,"release 1.1 rebuilt from a clean clone of af55b44, carried to a18c906 for the top's repair stage: gated branches' wires read, flat clock balance by chain, antenna values in the partition abstract (top diodes 2,873 to 410); flat spread 0.584 ns",GDS,+0.331,0,+0.025,0,0,"part 317,420 um2, top 498,011 um2"
+026,"release 1.1 (5f92c4e): SIGNOFF_RELEASE=1 make signoff on run 025's build, SIGNOFF PASS at both levels with the release bars, 17 of 17 own steps, 117.63 mW",GDS,+0.331,0,+0.004 (flat),0,0,"part 21,656 cells, top 32,675 cells"

@@ -320,7 +320,10 @@ def classify(row, cells, clock_cells):
 
 def unit_of(row, level):
     parts = row["name"].split("/")
-    if len(parts) > 1:
+    # The tree builder names the buffers of a gated branch after the branch's
+    # net, behind its own prefix (clkbuf_0_u_xbar/g_slot[9].slot_clk), so
+    # such a name holds a slash but no unit.
+    if len(parts) > 1 and not parts[0].startswith(("clkbuf_", "clkload", "clknet_")):
         return re.sub(r"\[\d+\]", "[*]", parts[0])
     if row["class"] == "flops":
         return f"({level} level) registers"
