@@ -16,7 +16,7 @@ power-breakdown:
 # Copies of both sign-off folders with one file spoiled at a time: a
 # partition table cut short, a power figure that is not a number, and a
 # missing activity file must each be rejected. The cut table's message names
-# the build's own figures, so only its closing words are matched.
+# the build's own figures, so its level and its closing words are matched.
 POWER_SELFTEST := $(POWER_OUT)/selftest
 comma := ,
 
@@ -32,7 +32,8 @@ power-breakdown-selftest:
 	done
 	@rm $(POWER_SELFTEST)/mps_part/power/instances.tsv
 	@head -n 20000 $$(realpath $(SIGNOFF_PART))/power/instances.tsv > $(POWER_SELFTEST)/mps_part/power/instances.tsv
-	$(call power_rejects,more than 0.5%,partition)
+	$(call power_rejects,FAIL partition: ,partition)
+	$(call power_rejects,mW$(comma) more than 0.5%,partition)
 	@cp $$(realpath $(SIGNOFF_PART))/power/instances.tsv $(POWER_SELFTEST)/mps_part/power/instances.tsv
 	@rm $(POWER_SELFTEST)/mps_top/power/instances.tsv
 	@sed '100s/\t[^\t]*$$/\tnone/' $$(realpath $(SIGNOFF_TOP))/power/instances.tsv > $(POWER_SELFTEST)/mps_top/power/instances.tsv
