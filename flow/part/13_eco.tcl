@@ -1,6 +1,7 @@
 # Partition repair on extracted parasitics of the routed wires
 source [file join [file dirname [info script]] .. common util.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. common balance.tcl]
 
 # Clock balance on the extracted wires
 #
@@ -33,6 +34,11 @@ set balance_weak_slew 0.1
 set balance_sinks 64
 set balance_moves {}
 
+# An early subtree that no weaker drive can move gets a stage of its own
+# only when it lies more than 0.1 ns ahead of the window, since a stage adds
+# about that much.
+set balance_stage_gap 0.1
+
 # Arrival and slew of every register and SRAM clock pin, slow corner
 proc clock_sinks {} {
   set pins {}
@@ -52,175 +58,6 @@ proc clock_sinks {} {
     dict set ::sink_slews $iterm [get_property $pin slew_max]
   }
   return $sinks
-}
-
-# Worst slew on the sinks that a leaf buffer drives, or -1 if it drives
-# other buffers
-proc leaf_slew {inst} {
-  set worst 0.0
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    if {![dict exists $::sink_slews $iterm]} {
-      return -1
-    }
-    set worst [expr {max($worst, [dict get $::sink_slews $iterm])}]
-  }
-  return $worst
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
-# The next tree buffer up, passing through clock gates
-proc tree_parent {inst} {
-  foreach name {A CLK} {
-    set input [$inst findITerm $name]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      continue
-    }
-    set driver [net_driver [$input getNet]]
-    while {$driver ne "NULL" && [[$driver getMaster] getName] ni $::balance_drives} {
-      set gate_clock [$driver findITerm CLK]
-      if {[$driver findITerm GCLK] eq "NULL" || $gate_clock eq "NULL" || [$gate_clock getNet] eq "NULL"} {
-        return NULL
-      }
-      set driver [net_driver [$gate_clock getNet]]
-    }
-    return $driver
-  }
-  return NULL
-}
-
-# Earliest and latest sink under each tree buffer
-proc subtree_spans {sinks} {
-  set spans {}
-  foreach iterm [dict keys $sinks] {
-    set arrival [dict get $sinks $iterm]
-    set inst [net_driver [$iterm getNet]]
-    if {$inst ne "NULL" && [[$inst getMaster] getName] ni $::balance_drives} {
-      set inst [tree_parent $inst]
-    }
-    while {$inst ne "NULL"} {
-      set name [$inst getName]
-      if {[dict exists $spans $name]} {
-        lassign [dict get $spans $name] low high count
-        dict set spans $name [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}] [incr count]]
-      } else {
-        dict set spans $name [list $arrival $arrival 1]
-      }
-      set inst [tree_parent $inst]
-    }
-  }
-  return $spans
-}
-
-proc step_drive {inst offset} {
-  set index [expr {[lsearch $::balance_drives [[$inst getMaster] getName]] + $offset}]
-  if {$index < 0 || $index >= [llength $::balance_drives]} {
-    return 0
-  }
-  if {$offset < 0 && $index < 2 && [wire_span [[$inst findITerm X] getNet]] > $::balance_long_wire} {
-    return 0
-  }
-  if {$offset < 0} {
-    set slew [leaf_slew $inst]
-    if {$slew < 0 || $slew > $::balance_weak_slew} {
-      return 0
-    }
-  }
-  replace_cell [get_cells [$inst getName]] [lindex $::balance_drives $index]
-  return 1
-}
-
-# A net whose loads change is routed again from new guides in the round.
-proc drop_wire {net} {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-
-proc remove_stage {inst} {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-  drop_wire $input
-}
-
-# A new tree buffer fed from parent, placed at x y (dbu)
-proc clock_buffer {master parent x y} {
-  set inst [odb::dbInst_create [block] $master clkbuf_balance_$::balance_stages]
-  set net [odb::dbNet_create [block] clknet_balance_$::balance_stages]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $parent
-  [$inst findITerm X] connect $net
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr ::balance_stages
-  return $net
-}
-
-proc add_stage {inst} {
-  set input [$inst findITerm A]
-  set parent [$input getNet]
-  set master [[ord::get_db] findMaster [lindex $::balance_drives 0]]
-  lassign [$inst getLocation] x y
-  $input disconnect
-  $input connect [clock_buffer $master $parent $x $y]
-  drop_wire $parent
-}
-
-# A leaf already at the strongest drive hands the half of its sinks along
-# its wire's longer axis to a twin beside them.
-proc split_leaf {inst} {
-  set output [[$inst findITerm X] getNet]
-  set parent [[$inst findITerm A] getNet]
-  if {[llength [net_loads $parent]] >= $::max_fanout} {
-    return 0
-  }
-  set loads {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend loads [list $x $y $iterm]
-    }
-  }
-  set xs [lmap load $loads {lindex $load 0}]
-  set ys [lmap load $loads {lindex $load 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set moved [lrange [lsort -integer -index $axis $loads] [expr {[llength $loads] / 2}] end]
-
-  set x 0
-  set y 0
-  foreach load $moved {
-    incr x [lindex $load 0]
-    incr y [lindex $load 1]
-  }
-  set net [clock_buffer [$inst getMaster] $parent [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]]
-  foreach load $moved {
-    set iterm [lindex $load 2]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  drop_wire $output
-  drop_wire $parent
-  return 1
 }
 
 proc clock_balance {apply} {
@@ -265,69 +102,9 @@ proc clock_balance {apply} {
   }
 
   # Highest subtree outside the window first
-  set window_low [expr {$median - $::balance_goal / 2}]
-  set window_high [expr {$median + $::balance_goal / 2}]
-  set ranked {}
-  if {$high - $low <= $::balance_goal} {
-    set spans {}
-  }
-  dict for {name span} $spans {
-    lassign $span early late count
-    if {$count > $::balance_sinks} {
-      continue
-    }
-    set inst [[block] findInst $name]
-    set side ""
-    if {$late > $window_high && $early - ($late - $window_high) >= $window_low - 0.02} {
-      set side late
-    } elseif {$early < $window_low && $late + ($window_low - $early) <= $window_high + 0.02} {
-      set side early
-    }
-    if {$side ne "" && [dict exists $::balance_moves $name] && [dict get $::balance_moves $name] ne $side} {
-      set side ""
-    }
-    if {$side ne ""} {
-      set ancestors {}
-      for {set parent [tree_parent $inst]} {$parent ne "NULL"} {set parent [tree_parent $parent]} {
-        lappend ancestors [$parent getName]
-      }
-      lappend ranked [list [llength $ancestors] $side $inst $ancestors]
-    }
-  }
-  foreach entry [lsort -integer -index 0 $ranked] {
-    lassign $entry level side inst ancestors
-    set blocked [dict exists $acted [$inst getName]]
-    foreach parent $ancestors {
-      if {[dict exists $acted $parent]} {
-        set blocked 1
-        break
-      }
-    }
-    if {$blocked} {
-      continue
-    }
-    set name [$inst getName]
-    lassign [dict get $spans $name] early late
-    set done 0
-    if {$side eq "late"} {
-      if {[string match clkbuf_trim_* $name] || [string match clkbuf_balance_* $name]} {
-        remove_stage $inst
-        set done 1
-      } else {
-        set done [step_drive $inst 1]
-      }
-    } elseif {[step_drive $inst -1]} {
-      set done 1
-    } elseif {$window_low - $early > 0.1} {
-      add_stage $inst
-      set done 1
-    }
-    if {$done} {
-      dict set acted $name 1
-      dict set ::balance_moves $name $side
-      incr edits
-      utl::info FLW 141 [format "%s subtree %s at %.3f to %.3f ns" $side $name $early $late]
-    }
+  if {$high - $low > $::balance_goal} {
+    incr edits [balance_subtrees $spans [expr {$median - $::balance_goal / 2}] \
+      [expr {$median + $::balance_goal / 2}] $acted 1]
   }
   utl::info FLW 142 "$edits clock tree edits"
 

@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] .. common util.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] procs.tcl]
+source [file join [file dirname [info script]] .. common balance.tcl]
 
 # The global router merges a block's obstructions on one layer into their
 # bounding box, which would close TopMetal1 over each partition, so the
@@ -49,6 +50,72 @@ set clock_spread_goal 0.4
 set clock_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set part_paths [list [view_latency slow min] [view_latency slow max]]
 
+# Spine subtrees
+#
+# The chains can only move the spine's register tree as a whole, and its own
+# arrivals spread over 0.459 ns in run 028 (0.431 ns in run 027), with the
+# stream FIFO words of u_drain and some xbar slots, each behind its own clock
+# gate, up to 0.15 ns ahead of the rest. So ahead of the chains, the spine's
+# own subtrees are balanced as the partition's are (flow/common/balance.tcl),
+# into a window that ends 0.02 ns after the latest partition register by its
+# view and reaches 0.35 ns before it. The flat check found the latest
+# partition register 0.04 ns after the view's figure in run 028, so the flat
+# spread should come to about 0.39 ns. A stage adds about 0.1 ns at the slow
+# corner, and an early subtree gets one from 0.02 ns ahead of the window,
+# since the window's late side has room for the overshoot. In a trial on run
+# 028's routed top, 28 edits over three rounds took the spine from 2.994 to
+# 3.449 ns to 3.057 to 3.434 ns, and the flat check's slow spread from 0.485
+# to 0.406 ns, with setup at +0.308 ns and hold at +0.079 ns.
+set balance_drives {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set balance_long_wire 100.0
+set balance_weak_slew 0.1
+set balance_sinks 64
+set balance_stage_gap 0.02
+set balance_stages 0
+set balance_moves {}
+set spine_reach 0.35
+
+# Arrivals from the clock port and slews of the spine's registers of clk
+proc spine_sinks {} {
+  set origin [get_property [sta::get_port_pin [get_ports clk]] arrival_max_rise]
+  set sinks {}
+  set ::sink_slews {}
+  foreach pin [top_registers clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set sinks $iterm [expr {[get_property $pin arrival_max_rise] - $origin}]
+    dict set ::sink_slews $iterm [get_property $pin slew_max]
+  }
+  return $sinks
+}
+
+# With apply, the edits are made, the wires extracted again, and the count
+# returned; without, the count of edits that would be made.
+proc spine_balance {apply} {
+  set latest -1e9
+  dict for {name pair} [clock_window] {
+    if {$name ni {root divided}} {
+      set latest [expr {max($latest, [lindex $pair 1])}]
+    }
+  }
+  set window_low [expr {$latest - $::spine_reach}]
+  set window_high [expr {$latest + 0.02}]
+  set sinks [spine_sinks]
+  set values [lsort -real [dict values $sinks]]
+  set edits [balance_subtrees [subtree_spans $sinks] $window_low $window_high {} $apply]
+  set line [format "spine registers %d, %.3f to %.3f ns, window %.3f to %.3f ns, %d subtree edits%s" \
+    [llength $values] [lindex $values 0] [lindex $values end] $window_low $window_high $edits \
+    [expr {$apply ? "" : " to make"}]]
+  utl::info FLW 225 $line
+  set report [open $::env(REPORT) a]
+  puts $report $line
+  close $report
+  if {$apply && $edits > 0} {
+    extract_corners spine_$::round
+    unset_timing_derate
+  }
+  return $edits
+}
+
 # The spread is judged as the flat check judges it: arrivals from the clock
 # port, without the OCV derates, which are put back afterwards.
 #
@@ -57,9 +124,18 @@ set part_paths [list [view_latency slow min] [view_latency slow max]]
 # stays in step with the database and the repair that follows needs no new
 # extraction. Buffers made in the database directly had left that record
 # behind (EST-0104 in the repair after the balance).
+#
+# The chains go first, on the extracted wires. The spine's edits take the
+# wires off the nets that they change, and until those are routed again the
+# placement estimate reads them light: in a trial on run 028's routed top,
+# the spine's earliest register read 2.955 ns just after the first round's
+# edits, against 2.994 ns before them and 3.034 ns once routed.
 proc clock_balance {apply} {
   unset_timing_derate
   set count [balance_clock $apply]
+  if {$apply || $count == 0} {
+    incr count [spine_balance $apply]
+  }
   read_flow_sdc $::env(SDC)
   return $count
 }
