@@ -96,7 +96,13 @@ stage then takes the arrivals again on the extracted wires, for the spine's
 registers and for each partition (its pin plus the view's shortest and
 longest clock tree paths), and puts a buffer at the head of the chain that
 comes earliest while that narrows the spread. In run 025 it put one on the
-``u_part3`` chain and one on the ``u_part0`` chain.
+``u_part3`` chain and one on the ``u_part0`` chain. From release 1.2 on, the
+same stage also balances the spine's own subtrees on the extracted wires:
+a subtree of up to 64 registers that lies outside a window ending just
+after the latest partition register, and reaching 0.35 ns before it, gets
+a weaker or stronger drive or a buffer stage of its own (named
+``clkbuf_balance_N``). The partition's repair stage does the same round its
+median arrival, in a 0.2 ns window.
 
 From release 1.1 on, the register arrays that load in few cycles (skid
 entries, slot registers and stream FIFO words in the spine, lane FIFO

@@ -299,7 +299,11 @@ stronger or weaker leaf drive, loses a trim stage, or gets a stage of its
 own, and a leaf over the clock-slew limit is sized up or split. At the top,
 a buffer at the head of a partition's chain or of the spine's root chain
 moves that whole window, so the four partitions are placed inside the
-spine's own spread, which is the wider of the two.
+spine's own spread, which is the wider of the two. The spine's own subtrees
+are then balanced as the partition's are, into a window that ends 0.02 ns
+after the latest partition register by its view and reaches 0.35 ns before
+it, which leaves 0.1 ns of the 0.45 ns for the view's error and the
+estimated wires of each round's edits.
 
 SRAM clock pins are balanced with the registers around them, at most 0.1 ns
 early, with a clock slew under 0.2 ns at those pins. The read path from an
