@@ -125,16 +125,26 @@ slow    2.867          3.497           0.630      024
 fast    1.193          1.458           0.265      024
 slow    3.155          3.739           0.584      026
 fast    1.304          1.552           0.248      026
+slow    3.054          3.464           0.410      030
+typ     1.904          2.179           0.274      030
+fast    1.268          1.479           0.210      030
 ======  =============  ==============  =========  ===
 
-Run 016 is release 1.0 and run 026 release 1.1. Run 024 was an earlier
-candidate for release 1.1, whose skew at the slow corner was over the
+Run 016 is release 1.0, run 026 release 1.1 and run 030 release 1.2. Run
+024 was an earlier candidate for release 1.1, whose skew at the slow corner
+was over the
 0.6 ns target, with slot registers of the spine behind their clock gates
 earliest. In release 1.1 the spread is set mostly inside the partition: its
 own registers spread over 0.476 ns from its clock pin (1.528 to 2.004 ns at
 the slow corner, the view's clock tree paths), the latest being a GROUP
 register whose gated branch has a trim buffer after a long wire. That
-leaves 0.016 ns of the 0.6 ns target at the slow corner.
+leaves 0.016 ns of the 0.6 ns target at the slow corner. In release 1.2
+the partition's own registers spread over 0.241 ns at the slow corner (the
+repair stage's figure), and the flat spread is 0.410 ns, against release
+1.2's target of 0.45 ns. The earliest pin is a spine register,
+``u_xbar/head_part[9]``, and the latest a GROUP register of ``u_part1``,
+0.04 ns after the time that the partition's view gives the top's repair
+stage.
 
 The typical corner was measured on the release 1.1 layouts after run 026
 with the same check, and its figures lie between the other two. The earliest
@@ -151,18 +161,20 @@ earliest spine register and the earliest partition register are only about
 writes the paths again from the clock latencies with the partition's tree
 included and without derates, as the model's other arcs are. On the release 1.1 top this
 gives the values below (rising edge). The views in release 1.1 itself still
-hold the pin arrivals.
+hold the pin arrivals. Release 1.2's views (run 030) hold the rewritten
+paths.
 
-======  ==================  ==================
-Corner  As written (ns)     Rewritten (ns)
-======  ==================  ==================
-slow    1.459 to 1.555      2.987 to 3.559
-typ     0.898 to 0.975      1.862 to 2.222
-fast    0.591 to 0.667      1.246 to 1.495
-======  ==================  ==================
+======  ==================  ==================  ==================
+Corner  1.1, as written     1.1, rewritten      1.2 (run 030)
+======  ==================  ==================  ==================
+slow    1.459 to 1.555      2.987 to 3.559      2.916 to 3.304
+typ     0.898 to 0.975      1.862 to 2.222      1.819 to 2.078
+fast    0.591 to 0.667      1.246 to 1.495      1.215 to 1.421
+======  ==================  ==================  ==================
 
 These rest on the partition's Liberty and its clock pin's load, so they are
-estimates and run 0.06 to 0.18 ns below the flat figures.
+estimates and run 0.05 to 0.18 ns below the flat figures (release 1.2 flat:
+3.054 to 3.464, 1.904 to 2.179 and 1.268 to 1.479 ns).
 
 ``axil_clk`` (58.75 MHz) is made inside by a clock gate that passes every
 other ``clk`` pulse whole. It rises with a ``clk`` rising edge, falls with the
@@ -315,12 +327,12 @@ straps needs a budget of its own.
 ===========  ======  =========================================================  ===
 Level        Budget  Measured                                                   Run
 ===========  ======  =========================================================  ===
-Partition    2.0%    VDD 0.093%, VSS 0.080%, static, at the workload's power    026
+Partition    2.0%    VDD 0.093%, VSS 0.079%, static, at the workload's power    030
                      at the typical corner, fed at its TopMetal1 pins
-Top          1.0%    VDD 0.089%, VSS 0.095%, with its TopMetal2 straps as       026
+Top          1.0%    VDD 0.082%, VSS 0.087%, with its TopMetal2 straps as       030
                      ideal supplies; the partitions' power comes from their
                      Liberty, so this is an estimate
-Both         3%      VDD 0.182%, VSS 0.176%, summed by ``make ir-sum``          026
+Both         3%      VDD 0.175%, VSS 0.166%, summed by ``make ir-sum``          030
                      from both levels' sign-off reports
 ===========  ======  =========================================================  ===
 
@@ -429,34 +441,30 @@ spare cell with its place and tie nets.
 Sign-off status
 ---------------
 
-Release 1.1 is commit ``5f92c4e`` and the signed-off state of the block.
-``SIGNOFF_RELEASE=1 make signoff`` on its clean-clone build (run 026) gave
-``SIGNOFF PASS`` with the release bars at both levels, 30 checks at the
-partition and 31 at the top, DRC and LVS of the merged top included, with
-the partition a black box that passed in its own run. Every own check
-passed with it: flat timing, flat insertion and skew, hold-buffer area,
-channels, the summed IR drop, cells, the scan shift and reset simulations,
-these views and their read-back, the cell-usage report and the measured
-rate. Release 1.0 is commit ``4108209`` (run 020). Both build from their
-commits.
-
-Release 1.2, which adds the spare cells and wider clock and hold margins,
-is not signed off yet. Its candidate (run 027) met every target in the own
-checks, and its sign-off passed every check but one clock-pin slew in the
-partition (150.81 ps at the typical corner against 150 ps). With the leaf
-split of ``1d8ed6c`` the partition of a clean build (run 028) passed
-sign-off, with a worst clock-pin slew of 123.5 ps, but that build's flat
-clock spread was 0.485 ns at the slow corner, over release 1.2's 0.45 ns,
-because the spine's own registers spread over 0.459 ns. The partition abstracts of release 1.1
-and later carry antenna values on every pin.
+Release 1.2 is commit ``fd4700a`` and the signed-off state of the block.
+Both levels were built from a clean clone of ``19da027`` with an empty build
+folder in one run (run 029), and sign-off's figures were recorded from that
+build. ``SIGNOFF_RELEASE=1 make signoff`` at ``fd4700a`` (run 030), with no
+layout stage run again, gave ``SIGNOFF PASS`` with the release bars at both
+levels, 30 checks at the partition and 31 at the top, DRC and LVS of the
+merged top included, with the partition a black box that passed in its own
+run. Every own check passed with it: flat timing, flat insertion and skew
+at three corners, hold-buffer area, channels, the summed IR drop, cells,
+the scan shift and reset simulations, these views and their read-back, the
+cell-usage report and the measured rate. The strict copy of the kit's
+antenna deck (``scripts/antenna_strict.sh``), which sign-off does not run,
+finds no item on the partition's GDS or on the merged top GDS of that
+build. Release 1.1 is commit ``5f92c4e`` (run 026) and release 1.0 commit
+``4108209`` (run 020). All three build from their own commits. The
+partition abstracts of release 1.1 and later carry antenna values on every
+pin.
 
 Still open, and listed in the README:
 
-* On release 1.1's GDS the strict copy of the kit's antenna deck, which
-  sign-off does not run, finds an SRAM address pin inside the partition at
-  a cumulative ratio of 225.8 against 200. The release 1.2 candidate shows
-  no item.
 * The top's abstract blocks TopMetal2 between its straps.
 * The top's Liberty of release 1.1 gives as its clock tree paths the
   arrivals at the partitions' clock pins, without the partitions' own
-  trees (see Clock).
+  trees (see Clock). Release 1.2's views include them.
+* The spare clusters reach every placed logic cell within 117.2 um in x or
+  y in the partition and 110.9 um at the top (153.3 and 142.4 um in a
+  straight line), somewhat over the plan's 100 um.

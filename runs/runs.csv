@@ -33,3 +33,5 @@ run,what,stage,wns_ns,tns_ns,hold,overflow,drc,area
 026,"release 1.1 (5f92c4e): SIGNOFF_RELEASE=1 make signoff on run 025's build, SIGNOFF PASS at both levels with the release bars, 17 of 17 own steps, 117.63 mW",GDS,+0.331,0,+0.004 (flat),0,0,"part 21,656 cells, top 32,675 cells"
 027,"release 1.2 candidate from a clean clone of 339f937: spares at both levels, partition clock balanced on extracted wires (0.226 ns), flat spread 0.430 ns, flat hold +0.068 ns, strict antenna clean; partition sign-off fails one clock-pin slew (150.81 ps at typical), fixed in 1d8ed6c",GDS,+0.317,0,+0.044,0,0,"part 22,592 cells, top 32,868 cells"
 028,"release 1.2 build from a clean clone of 9526e59 (leaf split of 1d8ed6c): partition SIGNOFF PASS recorded, worst clock slew 123.5 ps, spread 0.241 ns; spine registers spread 0.459 ns, flat spread 0.485 ns over the 0.45 ns target; top sign-off not run",GDS,+0.258 (top repair),0,+0.045,0,0,"part 22,631 cells, 329,600 um2"
+029,"release 1.2 build from a clean clone of 19da027 (spine subtree balance in the top's repair stage): SIGNOFF PASS recorded at both levels, flat spread 0.410 ns, strict antenna clean on both GDS",GDS,+0.278,0,+0.045,0,0,"part 22,631 cells, top 32,956 cells"
+030,"release 1.2 (fd4700a): SIGNOFF_RELEASE=1 make signoff on run 029's build, SIGNOFF PASS at both levels with the release bars, 17 of 17 own steps, 118.07 mW",GDS,+0.278,0,+0.066 (flat),0,0,"part 22,631 cells, top 32,956 cells"
