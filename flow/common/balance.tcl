@@ -1,10 +1,10 @@
 # Clock subtree balance on the extracted wires, for both levels
 #
-# The caller sets balance_drives (the tree's buffers, weakest first),
-# balance_long_wire, balance_slew_limit, balance_weak_slew, balance_sinks,
-# balance_stage_gap, and balance_stages and balance_moves to their starting
-# values, and fills ::sink_slews with the slow-corner slew of every sink
-# that it measures (a dict from iterm to ns).
+# The caller has read util.tcl and its level's settings (max_fanout). It
+# sets balance_drives (the tree's buffers, weakest first), balance_long_wire,
+# balance_weak_slew, balance_sinks, balance_stage_gap, and balance_stages and
+# balance_moves to their starting values, and fills ::sink_slews with the
+# slow-corner slew of every sink that it measures (a dict from iterm to ns).
 
 # Worst slew on the sinks that a leaf buffer drives, or -1 if it drives
 # other buffers

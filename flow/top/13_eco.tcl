@@ -55,7 +55,7 @@ set part_paths [list [view_latency slow min] [view_latency slow max]]
 # The chains can only move the spine's register tree as a whole, and its own
 # arrivals spread over 0.459 ns in run 028 (0.431 ns in run 027), with the
 # stream FIFO words of u_drain and some xbar slots, each behind its own clock
-# gate, up to 0.15 ns ahead of the rest. So ahead of the chains, the spine's
+# gate, up to 0.15 ns ahead of the rest. So after the chains, the spine's
 # own subtrees are balanced as the partition's are (flow/common/balance.tcl),
 # into a window that ends 0.02 ns after the latest partition register by its
 # view and reaches 0.35 ns before it. The flat check found the latest
@@ -63,9 +63,11 @@ set part_paths [list [view_latency slow min] [view_latency slow max]]
 # spread should come to about 0.39 ns. A stage adds about 0.1 ns at the slow
 # corner, and an early subtree gets one from 0.02 ns ahead of the window,
 # since the window's late side has room for the overshoot. In a trial on run
-# 028's routed top, 28 edits over three rounds took the spine from 2.994 to
-# 3.449 ns to 3.057 to 3.434 ns, and the flat check's slow spread from 0.485
-# to 0.406 ns, with setup at +0.308 ns and hold at +0.079 ns.
+# 028's routed top, with the spine's balance still ahead of the chains', 28
+# edits over three rounds took the spine from 2.994 to 3.449 ns to 3.057 to
+# 3.434 ns, and the flat check's slow spread from 0.485 to 0.406 ns. In the
+# order below, run 029 made 22 edits, for 3.054 to 3.442 ns and a flat
+# spread of 0.410 ns.
 set balance_drives {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set balance_long_wire 100.0
 set balance_weak_slew 0.1
