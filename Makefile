@@ -83,3 +83,5 @@ check-crossing-resets-selftest:
 -include flow/views.mk
 -include flow/rate.mk
 -include flow/power.mk
+-include flow/eco.mk
+-include flow/eco_route.mk

@@ -271,6 +271,97 @@ fast corner, gated against free branches across corners, the insertion cap,
 the bank SRAM clock pins, glitches on ``GCLK`` in operation, equivalence and
 the cell model in simulation.
 
+Findings on design revision 2
+-----------------------------
+
+Design revision 2 (the ``PAIR_LAST`` framing and the new ID, made on release
+1.2's routed top with spare cells) changed the architecture, so it was
+reviewed on the requirements, the plan and the built project, looking for
+places where the change cannot be made with metal alone or breaks function,
+timing or sign-off (E1 to E6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With the RTL, model and bench changed in place, ``make signoff`` lays
+       out a new top from the changed RTL, and the own checks judge that
+       layout instead of the metal-only one. A ``[frozen]`` table in
+       ``mps_top.toml`` would also end release 1.2's own sign-off.
+     - serious
+     - Release 1.2's sources, scripts and configurations stay. Revision 2's
+       RTL, model and bench edits are the patch ``eco/revision2.patch``,
+       applied to a copy that is synthesized only as the equivalence
+       reference. The change is a stage on the routed top with its own
+       configuration, ``signoff/mps_top_eco.toml``.
+     - ``make signoff`` from a clean clone gives ``SIGNOFF PASS`` for
+       ``mps_part``, ``mps_top`` and ``mps_top_eco``, with the own checks on
+       the changed layout too (release 1.3 run).
+   * - E2
+     - With ``PAIR_LAST`` in CTRL, a driver that reads CTRL with ALT_EN set
+       and writes it back with the new bit also writes PHASE at A0 + 4. A
+       drain start between the read and A0 + 4 loses the toggle, so two
+       frames are counted on one grid.
+     - serious
+     - ``PAIR_LAST`` is bit 16 of DRAIN_DELAY, whose write has no effect on
+       a running frame.
+     - Bench run ``stream``: a DRAIN_DELAY write setting ``PAIR_LAST`` that
+       lands at S - 1, S and S + 1 of a drain start with ALT_EN set, six
+       frames checked against the model with their phase.
+   * - E3
+     - A spare flop clocked from the nearest leaf can be a ninth load on a
+       full leaf (fanout limit 8), add 50 to 95 ps of clock slew, or sit on
+       a gated leaf that clocks it only when its group loads. The reset tap
+       meets the same fanout limit.
+     - minor
+     - Taps are chosen by measurement before routing: an ungated leaf of
+       ``clk`` with at most 7 sinks, else a spare buffer on a branch net,
+       and a core reset net with fanout room. The integration notes list
+       the taps.
+     - Sign-off's electrical and clock checks on ``mps_top_eco`` and the
+       flat clock check on the changed layout.
+   * - E4
+     - Every switching port has its own buffer. A new gate driving the
+       ``m_axis_tlast`` port net removes it, and keeping it conflicts with
+       "at most one gate after the register".
+     - minor
+     - The new OR gate drives the existing port buffer's input, from two
+       registers.
+     - Sign-off's electrical and port timing checks on ``mps_top_eco``.
+   * - E5
+     - The partition's bench is built from the top's RTL and bench, so an
+       in-place change moves its recorded figures and its release run fails.
+     - minor
+     - Follows from E1. The partition keeps release 1.2's sources and
+       layout.
+     - ``SIGNOFF PASS`` for ``mps_part`` with the release bars in the same
+       run.
+   * - E6
+     - "Behaves as release 1.2 at every port" is false for ID and register
+       read data. T, defined as the edge at which the last beat is taken,
+       becomes ambiguous with 32 last beats. The spare lists would still
+       list used spares as free.
+     - minor
+     - The exceptions are named, T is the edge at which beat 2047 is taken,
+       and the spare lists and the cell-usage report mark the used spares
+       and count what is left.
+     - Bench run ``stream`` (``lane_ready`` and a held marker's drain after
+       a 32-packet frame), and the spare list and cell-usage report of the
+       changed top.
+
+Cases worked through for revision 2 without a fault: a stall on beat 63,
+core and AXI4-Lite resets in mid-drain, a held marker's drain after a
+32-packet frame with a separate register for beat 2047, the spare mix and
+distances, the ID change as edits to two read-data cones, the
+``m_axis_tlast`` output budget, the flat spread, the ``[frozen]`` keep and
+layer lists, equivalence with spare flops, and the scan checks.
+
 Cases found sound
 -----------------
 

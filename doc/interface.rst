@@ -7,6 +7,31 @@ document gives every port of the top level (``mps_top``) and of the partition
 (``mps_part``), the register map and the behaviour seen at the ports and
 registers. The testbench and the reference model are written from it.
 
+Design revisions
+----------------
+
+The low byte of ID gives the design revision. Everything in this document
+holds for both revisions unless a revision is named.
+
+========  ===============  ==========  ==============================================
+Revision  ID               Releases    Change
+========  ===============  ==========  ==============================================
+1         ``0x4d50_5301``  1.0 to 1.2  First design.
+2         ``0x4d50_5302``  1.3         DRAIN_DELAY.PAIR_LAST can end a stream packet
+                                       after every pair of macro-pixels.
+========  ===============  ==========  ==============================================
+
+Revision 2 was made as a metal-only change of release 1.2's layout. It adds
+one register bit, PAIR_LAST, and with it set a frame goes out as 32 packets
+of 64 beats, one for each pair of macro-pixels (see "Drain"). The bit sits in
+DRAIN_DELAY and not in CTRL because every CTRL write also sets PHASE, so a
+driver that read-modify-writes CTRL near a drain start would break the phase
+alternation. With PAIR_LAST clear, every port behaves as in revision 1 except
+for the read data of ID and DRAIN_DELAY. The sustained rate (3746 events per
+1,000 cycles in the workload of the design plan) and the 13 cycles from a lane
+transfer to the count of an event without contention are therefore the same
+in both revisions.
+
 Clocks and conventions
 ----------------------
 
@@ -58,7 +83,9 @@ Port                   Dir    Width  Function
 ``m_axis_tdata``       out    64     Two bank words, see "Drain".
 ``m_axis_tvalid``      out    1      Beat valid.
 ``m_axis_tready``      in     1      Sink accepts the beat.
-``m_axis_tlast``       out    1      Last beat of a frame (beat 2047).
+``m_axis_tlast``       out    1      Last beat of a frame (beat 2047), and in
+                                     revision 2 of each macro-pixel pair when
+                                     PAIR_LAST is set, see "Drain".
 ``m_axis_tuser``       out    16     ``[15:1]`` frame number, ``[0]`` map phase.
 =====================  =====  =====  ==============================================
 
@@ -160,7 +187,8 @@ A write takes effect at a fixed edge after its last beat:
 ===============  ========  ==================================================
 Register         Edge      Effect
 ===============  ========  ==================================================
-DRAIN_DELAY      A0 + 3    Applies to a drain that still waits.
+DRAIN_DELAY      A0 + 3    DELAY applies to a drain that still waits,
+                           PAIR_LAST to the next drain start.
 STATUS           A0 + 3    Bits written with 1 are cleared.
 CTRL             A0 + 4    PHASE is set in the frame sequencer.
 GROUP[m]         A0 + 5    Requests binned after this edge use the new word.
@@ -173,7 +201,8 @@ Register map
 ===============================  ===========  ======  =================================
 Address                          Name         Access  Reset
 ===============================  ===========  ======  =================================
-``0x0000``                       ID           RO      ``0x4d50_5301``
+``0x0000``                       ID           RO      ``0x4d50_5301`` (revision 1),
+                                                      ``0x4d50_5302`` (revision 2)
 ``0x0004``                       CTRL         RW      ``0x0000_0000``
 ``0x0008``                       STATUS       RO/W1C  ``0x0000_0000``
 ``0x000c``                       DRAIN_DELAY  RW      ``0x0000_0010``
@@ -205,15 +234,26 @@ Bits    Field         Function
 2       FRAME_END     A marker has been taken and its drain has not ended.
 3       MARKER_HELD   A second marker is held for the next drain.
 8       DRAIN_WAITED  Sticky, write 1 to clear. A drain started later than
-                      DRAIN_DELAY because the block was not yet empty.
+                      DRAIN_DELAY.DELAY because the block was not yet empty.
 9       OVERRUN       Sticky, write 1 to clear. A marker arrived while one was
                       already held, and was dropped.
 ======  ============  ============================================================
 
-DRAIN_DELAY ``[15:0]`` is the least number of ``clk`` edges from a marker's
-edge to the drain start (see "Drain start"). FRAME ``[14:0]`` is the number of the frame that
-is being counted. It starts at 0 after a core reset and advances by one at
-every drain start.
+DRAIN_DELAY
+
+======  =========  ==============================================================
+Bits    Field      Function
+======  =========  ==============================================================
+15:0    DELAY      The least number of ``clk`` edges from a marker's edge to the
+                   drain start (see "Drain start").
+16      PAIR_LAST  Revision 2. When set, a drain also raises ``m_axis_tlast``
+                   on the last beat of every macro-pixel pair (see "Drain").
+                   Reserved in revision 1.
+31:17   reserved   Read as 0.
+======  =========  ==============================================================
+
+FRAME ``[14:0]`` is the number of the frame that is being counted. It starts
+at 0 after a core reset and advances by one at every drain start.
 
 GROUP[m] holds the range gate and bin width of macro-pixel ``m``:
 
@@ -340,9 +380,9 @@ Frame end
 ``lane_frame_end`` marks the end of a frame. Events accepted at or before the
 marker's edge belong to the ending frame. In every cycle after that edge,
 ``lane_ready`` is low until the drain of that frame ends. The drain starts no
-earlier than DRAIN_DELAY edges after the marker's edge, and never before
-every lane FIFO, request buffer, bank queue and bank pipeline is empty. If the
-block was not empty when DRAIN_DELAY ran out, STATUS.DRAIN_WAITED is set.
+earlier than DRAIN_DELAY.DELAY edges after the marker's edge, and never
+before every lane FIFO, request buffer, bank queue and bank pipeline is empty.
+If the block was not empty when the delay ran out, STATUS.DRAIN_WAITED is set.
 
 At drain start the frame number advances, and if CTRL.ALT_EN is set the map
 phase toggles. Every event of the ending frame has been looked up by then,
@@ -356,14 +396,14 @@ request that is dropped at binning leaves it three edges after its binning.
 Call the edge from which the block is empty Z. After a marker at edge M, the
 drain starts at the first edge S at which all of these hold:
 
-* ``S >= M + DRAIN_DELAY`` and ``S >= M + 10``;
+* ``S >= M + DELAY`` and ``S >= M + 10``, with DELAY from DRAIN_DELAY;
 * ``S >= Z + 10``, which covers the idle flags' registers and eight idle
   samples;
 * no drain runs, and the clearing after a core reset has ended.
 
 ``m_axis_tvalid`` rises at S + 6 with the frame's first beat. A marker that
-was held counts as taken at T - 1, where T is the edge at which the last beat
-of the drain before it is taken. For example, with DRAIN_DELAY at 0, a single
+was held counts as taken at T - 1, where T is the edge at which the drain
+before it ends (see "Drain"). For example, with DELAY at 0, a single
 event counted at E13 just before its marker starts the drain at E24, and its
 first beat is offered at E30.
 
@@ -382,13 +422,26 @@ to 511. The beat of partition ``p`` and address ``a = {k[2:0], j[5:0]}`` is:
 ``[63:48]``                 bin ``2j+1`` of macro-pixel ``16p + 2k + 1``
 ==========================  =======================================================
 
-``m_axis_tlast`` is high on the last beat, and ``m_axis_tuser`` carries the
-frame number and the map phase that the drained frame was counted with, the
-same on every beat of the frame. Every word is cleared as it is drained, so
-the next frame starts from zero. ``m_axis_tready`` can stall the stream at any
-beat for any time. The drain ends when the last beat is taken, at edge T.
-Unless another marker is pending, ``lane_ready`` rises at T + 1 on every lane,
-since no event is taken during a drain.
+The beats are numbered 0 to 2047 in this order, so beat ``512p + a`` holds
+address ``a`` of partition ``p``. ``m_axis_tuser`` carries the frame number
+and the map phase that the drained frame was counted with, the same on every
+beat of the frame. Every word is cleared as it is drained, so the next frame
+starts from zero. ``m_axis_tready`` can stall the stream at any beat for any
+time. The drain ends when beat 2047 is taken, at edge T. Unless another
+marker is pending, ``lane_ready`` rises at T + 1 on every lane, since no event
+is taken during a drain.
+
+``m_axis_tlast`` is high on beat 2047. In revision 2 the drain takes a copy of
+DRAIN_DELAY.PAIR_LAST at its start edge S and keeps it to its end. With the
+copy set, ``m_axis_tlast`` is also high on beats 63, 127 and so on up to 2047
+(every beat whose number modulo 64 is 63). The frame then goes out as 32
+packets of 64 beats, each holding macro-pixels ``16p + 2k`` and
+``16p + 2k + 1`` whole. With the copy clear, ``m_axis_tlast`` is high on beat
+2047 only, as in revision 1. A write of PAIR_LAST during a drain shows in the
+register at once and changes the framing from the next drain start (see
+"Where requests meet"). PAIR_LAST changes nothing else: ``m_axis_tuser``, the
+beat order and the clearing are the same either way, and a drain ends only
+when beat 2047 is taken.
 
 Where requests meet
 -------------------
@@ -437,9 +490,19 @@ ALT_EN set                             A0 + 4. A drain that starts at A0 + 4
                                        starts later toggles the written value.
                                        The frame carries the phase in force
                                        before its drain start.
-DRAIN_DELAY write while a drain        The new value applies from A0 + 3. If
+DRAIN_DELAY write while a drain        The new DELAY applies from A0 + 3. If
 waits                                  the marker is already that many edges
                                        old, the drain starts at A0 + 4.
+DRAIN_DELAY write at a drain start     PAIR_LAST is written at A0 + 3, and a
+(revision 2)                           drain copies it at its start edge S. The
+                                       drain is framed with the written value
+                                       for A0 of S - 4 or earlier, and with the
+                                       old value for A0 of S - 3 or later, in
+                                       which case the written value applies
+                                       from the next drain start. A write that
+                                       lets a waiting drain start at A0 + 4
+                                       (row above) frames that drain with the
+                                       written value.
 STATUS write of 1 against a new        The bit is cleared at A0 + 3 and an event
 DRAIN_WAITED or OVERRUN event          at that same edge wins. OVERRUN stays set
                                        for a marker dropped at A0 + 1 or later,
@@ -470,9 +533,9 @@ drain starts                           when the current one ends (see "Drain
                                        drains as zeros.
 A marker while one is already held     Dropped, and STATUS.OVERRUN is set. A
                                        marker at T - 1 or later, where T is the
-                                       running drain's last beat, is held
-                                       instead, because that drain has ended
-                                       for the sequencer. One at T - 2 is
+                                       edge at which the running drain ends, is
+                                       held instead, because that drain has
+                                       ended for the sequencer. One at T - 2 is
                                        dropped.
 Marker in the same cycle as lane       The events transferred at the marker's
 transfers                              edge belong to the ending frame.
@@ -499,12 +562,15 @@ Reset                  Effect
 ``rst_n`` alone        Clears every lane register, credit, buffer, queue and bank
                        pipeline, the drain and the frame sequencer, CTRL,
                        STATUS, DRAIN_DELAY, FRAME and every GROUP register. A
-                       drain in progress is abandoned without ``m_axis_tlast``.
-                       After the release the banks are cleared (512 cycles,
-                       STATUS.CLEARING), then the block waits for its idle
-                       samples, and the lanes and the core side open.
+                       drain in progress is abandoned before beat 2047 is
+                       taken. In revision 2, PAIR_LAST and the drain's copy of
+                       it are cleared to 0. After the release the banks are
+                       cleared (512 cycles, STATUS.CLEARING), then the block
+                       waits for its idle samples, and the lanes and the core
+                       side open.
 ``axil_rst_n`` alone   Ends the AXI4-Lite transfers in flight. No
-                       configuration, count or drain changes.
+                       configuration, count or drain changes, so PAIR_LAST and
+                       the drain's copy of it keep their values.
 Both                   Both effects. ``axil_clk`` stops 2 ``clk`` cycles after
                        both are asserted and runs again 3 to 5 ``clk`` cycles
                        after the first of them is released. With edge a

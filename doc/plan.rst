@@ -694,7 +694,38 @@ the power report of release 1.0 showed that the clock into registers that
 hold their value took most of the block's power (run 021). The design review
 of that change (G5) also moved the map SRAMs' write enable. The RTL is frozen
 again at commit ``62ecd99``. Both outlines stay as they are, so both levels are
-built again at the same die sizes.
+built again at the same die sizes. Design revision 2 leaves the checkout's
+RTL as it is (see "Design revision 2").
+
+Design revision 2
+-----------------
+
+Release 1.3 carries design revision 2 (interface specification, section
+"Design revisions"), which lets the stream end a packet after every pair of
+macro-pixels. It is made as a metal-only change of release 1.2's routed top
+with the spare cells, so the checkout's RTL, model, bench, constraints and
+layout scripts stay those of release 1.2. Revision 2's RTL, model and bench
+changes are one patch, which ``make eco-src`` applies to a copy in
+``build/eco/src``. ``make synth-eco`` synthesizes the copy with the top's
+settings as the reference netlist for the equivalence check, and the copy's
+bench, coverage and mutants run on it. The copy is never placed.
+
+The change stays in the spine:
+
+==============  ==============================================================
+Unit            Change
+==============  ==============================================================
+``mps_regs``    ID reads ``0x4d50_5302``. A new register ``pair_last``
+                (DRAIN_DELAY bit 16) is written together with DELAY and
+                cleared by the core reset.
+``mps_drain``   A new register ``pair_drain`` takes the drain's copy of
+                ``pair_last`` at drain start. The stream's last-beat register
+                becomes two: ``last_beat`` (beat 2047), which alone ends the
+                drain, and ``pair_beat`` (beat number modulo 64 is 63, with the
+                copy set). ``m_axis_tlast`` is their OR, so it passes one gate
+                between its registers and the port's output buffer.
+``mps_top``     ``pair_last`` runs from ``u_regs`` to ``u_drain``.
+==============  ==============================================================
 
 Verification
 ------------

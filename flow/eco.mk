@@ -1,0 +1,49 @@
+# Design revision 2 on a patched copy of the sources
+
+# Revision 2 is a metal-only change to release 1.2's routed top, so the
+# checkout keeps release 1.2's sources. The copy is synthesized only as the
+# reference netlist for the equivalence check and is never placed.
+ECO_SRC := build/eco/src
+ECO_PATCH ?= eco/revision2.patch
+
+.PHONY: eco-src synth-eco
+
+# copy and patch
+eco-src:
+	@set -eo pipefail; \
+	if [ ! -f $(ECO_PATCH) ]; then \
+	  echo "eco-src: $(ECO_PATCH) is missing" >&2; \
+	  exit 1; \
+	fi; \
+	digest=$$(sha256sum design.json $(ECO_PATCH) scripts/eco_design.py flow/eco.mk \
+	  $$(find rtl model tb -type f | sort) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(ECO_SRC)/design.json ] && [ "$$digest" = "$$(cat $(ECO_SRC).sha256 2>/dev/null)" ]; then \
+	  echo "eco-src: $(ECO_SRC) is up to date"; \
+	  exit 0; \
+	fi; \
+	rm -rf $(ECO_SRC) $(ECO_SRC).sha256; \
+	mkdir -p $(ECO_SRC); \
+	cp -r rtl model tb design.json $(ECO_SRC)/; \
+	patch -p1 --fuzz=0 --forward --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH); \
+	python3 scripts/eco_design.py $(ECO_SRC) --flow-config flow/synth/top_eco.mk; \
+	echo $$digest > $(ECO_SRC).sha256
+
+# synth-top's settings on the copy's RTL, again only when the digest of the
+# inputs changes
+synth-eco: platform eco-src
+	@set -eo pipefail; \
+	folder=build/eco/synth; \
+	results=$$folder/results/ihp-sg13g2/mps_top/base; \
+	digest=$$(sha256sum flow/eco.mk flow/synth/top.mk flow/synth/top_eco.mk flow/synth/top_registers.tcl \
+	  $(ECO_SRC)/rtl/*.sv constraints/mps_top.sdc $(PLATFORM_COPY).sha256 | sha256sum | cut -d' ' -f1); \
+	if [ -f $$folder/mps_top.v ] && [ "$$digest" = "$$(cat $$folder/inputs.sha256 2>/dev/null)" ]; then \
+	  echo "synth-eco: $$folder/mps_top.v is up to date"; \
+	  exit 0; \
+	fi; \
+	rm -f $$folder/mps_top.v $$folder/inputs.sha256; \
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/synth/top_eco.mk clean_synth; \
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/synth/top_eco.mk $(CURDIR)/$$results/1_2_yosys.v; \
+	perl -0pe 's/[ \t]*#\((?:[^()]|\([^()]*\))*\)(?=\s+\\?\S+\s*\()//g' \
+	  $$results/1_2_yosys.v > $$folder/mps_top.v; \
+	echo $$digest > $$folder/inputs.sha256; \
+	echo "synth-eco: wrote $$folder/mps_top.v"

@@ -1,0 +1,124 @@
+include = "signoff/mps_top_eco.limits.toml"
+design = "build/eco/src/design.json"
+patience = 8
+
+[files]
+synth = "build/eco/synth/mps_top.v"
+odb = "build/eco/final/mps_top.odb"
+gds = "build/eco/final/mps_top.gds"
+
+# Revision 2 is made on release 1.2's routed top by changing metal and vias
+# only: spare cells are joined, existing pins are cut and joined again, and
+# only the touched nets are routed again.
+[frozen]
+start = "build/top/final/mps_top.odb"
+keep = ["base_layers", "pins", "ports", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+reason = "a metal-only change: the cells, their places, the fill, the pins and the outline stay those of release 1.2"
+
+# the change's own targets
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/mps_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mps_top_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/mps_top_capture.sdc"]
+
+# memories and the hardened partition
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "mps_part"
+lef = "build/part/views/mps_part.lef"
+gds = "build/part/final/mps_part.gds"
+lib = { slow = "build/part/views/mps_part_slow.lib", typical = "build/part/views/mps_part_typ.lib", fast = "build/part/views/mps_part_fast.lib" }
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones after synthesis, and each spine segment, stitched after global placement, follows its partition chain and drives the scan_out port"
+
+# values that the interface specification fixes
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are 32-bit words and the two low address bits are ignored"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "each reset is released through a two-stage synchronizer on its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["shift", "capture"]
+reason = "with test_mode high the synchronizers are bypassed, so the tester drives both resets straight from their pins"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+reason = "scan_in reaches only each partition's first scan flop, whose scan input is selected by scan_en alone; in operation scan_en is low and the tester holds scan_in, and in shift mode scan_in is timed against clk"
+
+# ports that the specification budgets only in test modes
+# The clock and both resets are driven like every other port. Scan pins are
+# static in operation, so they have a driver and a load but no budget there.
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 20
