@@ -146,6 +146,22 @@ repair stage's figure), and the flat spread is 0.410 ns, against release
 0.04 ns after the time that the partition's view gives the top's repair
 stage.
 
+The top's repair stage stops after its three rounds with two spine subtrees
+still outside its window, each by less than 0.02 ns (run 029). The flat
+spread is within release 1.2's 0.45 ns all the same, and the window allows
+for the 0.04 ns by which the latest partition register follows its view.
+
+The top's worst setup path in release 1.2 runs from
+``u_xbar/candidate_ahead[44]`` to ``u_xbar/head_part[13]`` (+0.278 ns at
+the slow corner). Its two registers part at level 2 of the spine's register
+tree, so 0.211 ns of the period goes to the clock against it, about half as
+real skew and half as derate on the branches below the split. A fanout
+buffer that the repair stage put in front of eight of its gates costs it
+another 0.27 ns. Run 030 traces the path against release 1.1.
+
+The SDC sets no slew limit on clock paths, so no own check covers clock
+slew. Sign-off holds every clock pin to 150 ps at the typical corner.
+
 The typical corner was measured on the release 1.1 layouts after run 026
 with the same check, and its figures lie between the other two. The earliest
 pin is 1.965 ns, the insertion 2.325 ns and the skew 0.360 ns.
@@ -414,6 +430,9 @@ Points to note when these views are used:
   is not part of this repository, so a chip flow takes the resolved files,
   which name that register for each corner (the slow and fast corners can
   pick different ones).
+* The router and sign-off read a partition pin's gate and diffusion areas
+  from its abstract, but not the partition's own wires behind an input. The
+  top's global-route stage adds diodes of its own for those.
 * The fast corner takes the kit's SRAM view at -55 C, since the kit has none
   at -40 C.
 * The SRAM is a black box to LVS, and its timing and power are those of the
@@ -436,7 +455,131 @@ Every copy of the partition holds the partition's clusters, at the same
 place in the partition's own frame. ``doc/spare_cells.csv`` gives every
 spare cell with its place and tie nets.
 
+The clusters sit on a grid of about 200 um, one in each tile that holds
+logic, so a logic cell is within about 100 um of its cluster's target in x
+and in y. In dense areas a cluster's cells land up to about 20 um from that
+target (design plan, Spare cells). In release 1.2 every placed logic cell
+has a spare within 117.2 um in x or y in the partition and 110.9 um at the
+top (153.3 and 142.4 um in a straight line), somewhat over the 100 um asked
+for. A finer grid was not tried.
+
 .. include:: spare_clusters.rst
+
+Verification
+------------
+
+``make ci`` is the test command, and ``.ci/run`` runs it. In order, it runs:
+
+* ``signoff run --only lock,design,bench,coverage,mutants`` at both levels;
+* the self-tests of every own check (cells, floorplan, crossing resets, flat
+  timing, clock insertion, hold-buffer area, channels, summed IR drop, cell
+  usage, sustained rate), each on a bad input that it must reject;
+* synthesis of both levels, the approved-cell check and the crossing-reset
+  check;
+* the partition flow through detailed placement, which stops on an
+  unconstrained endpoint, a constraint that matches nothing, an illegal
+  macro or an unconnected supply, and the floorplan and scan check on its
+  result;
+* ``signoff run --early`` on the partition's placed database and on the
+  top's synthesized netlist.
+
+``make signoff`` builds both levels to GDS, each stage only when the digest
+of its inputs has changed. It runs ``signoff run`` at each level with every
+check, and the own checks on the final layouts beside it: cells, flat
+timing in every mode, flat clock insertion and skew at the slow, typical
+and fast corners, hold-buffer area, plain channels, the scan shift
+simulation, the four-state reset simulation, the hand-off views, the
+cell-usage report and the measured rate. The IR drop summed over the levels
+and the views' read-back come last, since they need the sign-off reports.
+``SIGNOFF_RELEASE=1`` applies the release bars at both levels. On built
+layouts it takes about an hour, so CI leaves it out.
+
+The bench does not check everything exactly:
+
+* A lane alone at full rate takes 5 events in 6 cycles (``lane_ready`` low
+  one cycle in six), because a lookup behind another needs a credit on both
+  streams. The requirement is on the aggregate rate, which is met.
+* The rise of ``lane_ready`` outside the full-rate pattern has no exact
+  check, since the specification gives no edge for a stream credit that
+  comes back after a waiting grant. Nor do the partition's ports driven
+  alone.
+* A drain start that waits for the block to empty is checked against its
+  lower bound only.
+* Merge and map-hold timing is checked on single events without other
+  traffic, and the STATUS clear under ``axil_rst_n`` alone.
+
+Four mutants survive that no port of ``mps_top`` can show. The bench catches
+a fifth, a GROUP register's clock gate with its ``CLK`` pin inverted, since
+every GROUP word now meets an event binned at A0 + 5 (binning run).
+
+* ``u_xbar.same_before`` with ``bits[2] & bits[3]`` stuck at 0 counts one
+  request of the candidate's bank ahead of it where there are exactly two.
+  The later of those two sees one ahead and passes the same credit test, so
+  the candidate is eligible only when both are, and it is then third in its
+  pool and wins nothing. No grant changes.
+* A bank queue entry's clock gate with ``CLK`` inverted loads the same value
+  half a cycle early. The entry written at an edge is the queue's head in
+  the cycle before only when the queue is empty, and then nothing issues, or
+  full, which never happens with a write due, because the spine has
+  ``QUEUE_DEPTH`` credits a bank and a freed credit counts again only two
+  edges after its issue. The head's address and increments go into a
+  pipeline stage that is not valid, and its sum is never written or
+  forwarded.
+* ``s2_drain`` of one bank never reset still takes ``s1_drain`` at every
+  edge, and the reset clears ``s1_drain``, so it differs only until the
+  first ``clk`` edge after ``rst_n`` falls. Its readers ignore it then: the
+  sequencer's read-data flag is cleared by the same reset, and the idle term
+  is gated by ``s2_valid``. The core_reset run resets the block while
+  partition 3 is read with every beat taken, so the flop is high at the
+  fall, and checks the frame that follows.
+* In the partition, ``'!s2_drain'`` stuck at 1 in ``mps_bank``'s ``busy``
+  pulls ``drain_idle`` low for the partition's own drain reads, which the
+  partition interface does not allow. At the top the sequencer counts idle
+  samples only from a marker on. Partition 3's last read leaves the bank
+  pipeline two edges before its beat is taken at T at the earliest, so the
+  last sample it spoils is the one at T, where a held marker restarts the
+  count anyway. Only a bench on the partition's own ports would show it.
+
+Releases and builds
+-------------------
+
+=======  ===========  ========  ==================================================
+Release  Commit       Runs      Change
+=======  ===========  ========  ==================================================
+1.0      ``4108209``  018, 020  First release.
+1.1      ``5f92c4e``  025, 026  Clock gates on the register groups that hold their
+                                value in most cycles (design plan, Clock gating):
+                                117.63 mW against 154.45 mW.
+1.2      ``fd4700a``  029, 030  Ready for a metal-only change, with the RTL of
+                                release 1.1 (``62ecd99``), the same outlines and
+                                the same targets: spare clusters at both levels
+                                (see Spare cells), wider repair margins, and each
+                                level's clock balanced again on the extracted
+                                wires (see Clock).
+=======  ===========  ========  ==================================================
+
+In release 1.2 repair aims at 0.2 ns of setup and 0.03 ns of hold on routed
+wires, and hold at sign-off came to +0.045 ns in the partition and
++0.083 ns at the top, with +0.066 ns flat.
+
+Each release builds only from its own commit, since main's layout stages
+have changed since. After release 1.2 two stage scripts changed in their
+comments only. That still changes the stages' digests, so a build of main
+runs every stage again, where a build of ``fd4700a`` gives release 1.2's
+layout. Any change to a file in ``flow/common`` rebuilds both levels from
+their floorplans, because every stage's digest holds all of them.
+
+Release 1.2's build (run 029) ran in one go. Release 1.1's did not: the
+clean clone of ``af55b44`` took two later commits that changed only the
+top's repair stage, one of them after that stage stopped on EST-0104, and
+only that stage and those after it ran again (run 025).
+
+The cell counts are above the design plan's estimates of 13,000 a partition
+and 15,000 at the top. Release 1.2 has 22,631 cells (329,600 um2) in a
+partition and 32,956 (505,013 um2) at the top, where the crossbar takes
+most of the logic, and the block holds 123,480 cells and 1,823,414 um2 with
+its 16 SRAMs (run 030). ``QUEUE_DEPTH`` stays at 16, since 12 loses 3.2% of
+the rate and 14 saves no storage (run 001).
 
 Sign-off status
 ---------------
@@ -455,16 +598,40 @@ cell-usage report and the measured rate. The strict copy of the kit's
 antenna deck (``scripts/antenna_strict.sh``), which sign-off does not run,
 finds no item on the partition's GDS or on the merged top GDS of that
 build. Release 1.1 is commit ``5f92c4e`` (run 026) and release 1.0 commit
-``4108209`` (run 020). All three build from their own commits. The
-partition abstracts of release 1.1 and later carry antenna values on every
-pin.
+``4108209`` (run 020). The partition abstracts of release 1.1 and later
+carry antenna values on every pin.
 
-Still open, and listed in the README:
+Sign-off's setup report lists the path groups one after another, with the
+asynchronous group first. Its first path, the core reset's recovery path
+to ``u_xbar/slot_select[11]`` (+3.219 ns), is therefore not the worst one.
+The worst is in group ``clk`` (see Clock).
 
-* The top's abstract blocks TopMetal2 between its straps.
-* The top's Liberty of release 1.1 gives as its clock tree paths the
-  arrivals at the partitions' clock pins, without the partitions' own
-  trees (see Clock). Release 1.2's views include them.
-* The spare clusters reach every placed logic cell within 117.2 um in x or
-  y in the partition and 110.9 um at the top (153.3 and 142.4 um in a
-  straight line), somewhat over the plan's 100 um.
+Release 1.3, a metal-only change, is in progress. Until it passes sign-off,
+release 1.2 stays the signed-off state. The README lists the open items,
+each with the section here or the run that holds its detail.
+
+Repository
+----------
+
+=================  ======================================================
+Folder             Content
+=================  ======================================================
+``rtl/``           SystemVerilog, one module per file
+``tb/``            Top-level testbench
+``model/``         Reference model used by the testbench's scoreboard
+``constraints/``   SDC by level and mode (func, shift, capture)
+``flow/``          Platform setup, ORFS synthesis settings, our Tcl stages
+``scripts/``       Own checks, bench runner, CI and sign-off drivers
+``signoff/``       Sign-off configurations and the specification's limits
+``doc/``           Specification, interface specification, design review
+``runs/``          Run table and records of the runs that decided something
+=================  ======================================================
+
+The make targets are ``platform``, ``synth-part``, ``synth-top``,
+``check-cells``, ``check-cells-final``, ``check-crossing-resets``,
+``place-part``, ``route-part``, ``views-part``, ``place-top``,
+``route-top``, ``image-final-top``, ``check-floorplan``, ``flat-timing``,
+``clock-insertion``, ``hold-area``, ``channels``, ``ir-sum``, ``scan-sim``,
+``reset-sim``, ``views``, ``views-check``, ``cell-usage``, ``rate``, ``ci``
+and ``signoff``. ``scripts/antenna_strict.sh`` runs a stricter copy of the
+kit's antenna deck on a merged GDS.
