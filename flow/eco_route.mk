@@ -11,11 +11,11 @@ ECO_CHANGE := eco/revision2.tcl
 # The start is release 1.2's routed top, which route-top builds from the
 # checkout, so the change never runs on a database of another commit.
 eco-change: $(if $(filter build/top/final/mps_top.odb,$(ECO_START)),route-top)
-	$(call top_route_stage,$(ECO_ROUTE_DIR),1_change.odb,flow/eco/1_change.tcl,$(ECO_START) $(ECO_CHANGE) $(TOP_PART_VIEW_FILES),\
+	$(call top_route_stage,$(ECO_ROUTE_DIR),1_change.odb,flow/eco/1_change.tcl,$(ECO_START) $(ECO_CHANGE) flow/eco/procs.tcl $(TOP_PART_VIEW_FILES),\
 	  IN=$(ECO_START) CHANGE=$(ECO_CHANGE) REPORT=$(ECO_ROUTE_DIR)/1_change_drc.rpt OUT=$(ECO_ROUTE_DIR)/1_change.odb,8)
 
 eco-antenna: eco-change
-	$(call top_route_stage,$(ECO_ROUTE_DIR),2_antenna.odb,flow/eco/2_antenna.tcl,$(ECO_ROUTE_DIR)/1_change.odb $(TOP_PART_VIEW_FILES),\
+	$(call top_route_stage,$(ECO_ROUTE_DIR),2_antenna.odb,flow/eco/2_antenna.tcl,$(ECO_ROUTE_DIR)/1_change.odb flow/eco/procs.tcl $(TOP_PART_VIEW_FILES),\
 	  IN=$(ECO_ROUTE_DIR)/1_change.odb REPORT=$(ECO_ROUTE_DIR)/2_antenna_drc.rpt OUT=$(ECO_ROUTE_DIR)/2_antenna.odb,8)
 
 eco-gds: eco-antenna
@@ -23,3 +23,27 @@ eco-gds: eco-antenna
 	  IN=$(ECO_ROUTE_DIR)/2_antenna.odb FINAL=$(ECO_FINAL) PART_GDS=$(TOP_PART_GDS),4)
 
 route-eco: eco-gds
+
+# The change stage must stop on a net that the top does not have, before it
+# edits anything.
+.PHONY: eco-change-selftest
+eco-change-selftest: $(if $(filter build/top/final/mps_top.odb,$(ECO_START)),route-top)
+	@mkdir -p $(ECO_ROUTE_DIR)/selftest
+	@if output=$$(env PLATFORM_DIR=$(TOP_ROUTE_PLATFORM) PART_VIEWS=$(TOP_PART_VIEWS) IN=$(ECO_START) \
+	    CHANGE=tests/cases/eco_change_missing_net.tcl REPORT=$(ECO_ROUTE_DIR)/selftest/drc.rpt \
+	    OUT=$(ECO_ROUTE_DIR)/selftest/change.odb openroad -exit -no_init -threads 4 flow/eco/1_change.tcl 2>&1); then \
+	  echo "eco-change-selftest: the stage passed a net that does not exist"; \
+	  exit 1; \
+	fi; \
+	grep -F "net u_regs/no_such_net not found" <<< "$$output" || { echo "$$output" | tail -5; exit 1; }; \
+	[ ! -f $(ECO_ROUTE_DIR)/selftest/change.odb ] || { echo "eco-change-selftest: a database was written"; exit 1; }
+	@echo "eco-change-selftest: PASS"
+
+# The kit's antenna deck, made stricter, on the changed top's merged GDS
+.PHONY: antenna-strict-eco
+antenna-strict-eco: $(if $(filter build/eco/final,$(ECO_FINAL)),route-eco)
+	@set -eo pipefail; \
+	output=$$(bash scripts/antenna_strict.sh $(ECO_FINAL)/mps_top.gds mps_top build/checks/antenna_strict_eco); \
+	echo "$$output"; \
+	grep -q "^antenna-strict: 0 items" <<< "$$output" || { echo "antenna-strict-eco: FAIL"; exit 1; }; \
+	echo "antenna-strict-eco: PASS"

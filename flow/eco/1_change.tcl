@@ -1,6 +1,7 @@
 # Metal-only change on the routed top: spare cells take the new logic
 source [file join [file dirname [info script]] .. common util.tcl]
 source [file join [file dirname [info script]] .. top settings.tcl]
+source [file join [file dirname [info script]] procs.tcl]
 
 set route_threads 8
 set_thread_count $route_threads
@@ -33,7 +34,6 @@ proc find_iterm {cell pin} {
   return $iterm
 }
 
-# Only nets named eco_* are made here. Any other name must already exist.
 # The database keeps a bus bit's brackets escaped.
 proc find_net {name} {
   foreach form [list $name [string map {[ \\[ ] \\]} $name]] {
@@ -42,11 +42,7 @@ proc find_net {name} {
       return $net
     }
   }
-  if {![string match eco_* $name]} {
-    utl::error FLW 403 "net $name not found"
-  }
-  utl::info FLW 404 "made net $name"
-  return [odb::dbNet_create [block] $name]
+  utl::error FLW 403 "net $name not found"
 }
 
 set touched {}
@@ -78,24 +74,48 @@ proc cut_pin {iterm} {
   utl::info FLW 406 "cut $cell/$pin from [$net getName]"
 }
 
-# Spare inputs leave their tie nets.
-foreach row [table_rows $joins] {
-  lassign $row cell pin name
-  set iterm [find_iterm $cell $pin]
-  if {[$iterm getNet] ne "NULL"} {
-    cut_pin $iterm
+# A new flop's clock tap must be a leaf of the register tree with room
+# under the fanout limit ($max_fanout, util.tcl), and its reset tap a net of
+# the core reset with room too, so that neither tree needs a new buffer.
+proc check_tap {cell pin net} {
+  set name [$net getName]
+  if {$pin eq "CLK" && ![string match clknet_leaf_*_clk_regs $name]} {
+    utl::error FLW 418 "$cell/CLK: $name is not a leaf of the register tree"
   }
-  join_pin $iterm [find_net $name]
+  if {$pin in {CLK RESET_B}} {
+    set loads [net_fanout $net]
+    if {$loads >= $::max_fanout} {
+      utl::error FLW 419 "$cell/$pin: $name already has $loads loads"
+    }
+    utl::info FLW 420 "$cell/$pin taps $name, $loads loads before"
+  }
 }
 
-# Spare outputs are open in release 1.2.
+# Spare outputs are open in release 1.2, and each drives a net of its own
+# that the change makes. Register outputs take the revision's register
+# names, so that sign-off pairs them with the RTL.
 foreach row [table_rows $drives] {
   lassign $row cell pin name
   set iterm [find_iterm $cell $pin]
   if {[$iterm getNet] ne "NULL"} {
     utl::error FLW 407 "$cell/$pin already drives [[$iterm getNet] getName]"
   }
-  join_pin $iterm [find_net $name]
+  if {[[block] findNet $name] ne "NULL"} {
+    utl::error FLW 404 "net $name exists already"
+  }
+  join_pin $iterm [odb::dbNet_create [block] $name]
+}
+
+# Spare inputs leave their tie nets.
+foreach row [table_rows $joins] {
+  lassign $row cell pin name
+  set iterm [find_iterm $cell $pin]
+  set net [find_net $name]
+  check_tap $cell $pin $net
+  if {[$iterm getNet] ne "NULL"} {
+    cut_pin $iterm
+  }
+  join_pin $iterm $net
 }
 
 foreach row [table_rows $moves] {
@@ -142,27 +162,19 @@ foreach name [dict keys $touched] {
 }
 utl::info FLW 411 "[dict size $touched] nets touched"
 
-# Touched nets lose their wires, and global route then guides exactly those,
-# with the layers and adjustments of the top's global route.
-set_routing_layers -signal [join $signal_layers -]
-foreach {layer adjustment} {Metal2 0.65 Metal3 0.1 Metal4 0.15 Metal5 0.0 TopMetal1 0.15} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+# Touched nets lose their wires, and global route then guides exactly those.
+routing_setup
 foreach name [dict keys $touched] {
   set wire [[[block] findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
+route_globally
 
-# The partitions count as plain cells while the router builds its grid, as
-# at the top's global route, since it would merge their obstructions.
-set part_master_db [[ord::get_db] findMaster $part_master]
-$part_master_db setType CORE
-global_route -congestion_iterations 50 -verbose
-$part_master_db setType BLOCK
-
+set rules [lift_rules]
 detailed_route -output_drc $::env(REPORT) -droute_end_iter 64 -verbose 1
+restore_rules $rules
 
 set violations [detailed_route_num_drvs]
 utl::info FLW 412 "$violations routing violations"

@@ -1,15 +1,13 @@
 # Antennas of the changed top, with metal only
 source [file join [file dirname [info script]] .. common util.tcl]
 source [file join [file dirname [info script]] .. top settings.tcl]
+source [file join [file dirname [info script]] procs.tcl]
 
 set route_threads 8
 set_thread_count $route_threads
 
 read_stage $::env(IN)
-set_routing_layers -signal [join $signal_layers -]
-foreach {layer adjustment} {Metal2 0.65 Metal3 0.1 Metal4 0.15 Metal5 0.0 TopMetal1 0.15} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+routing_setup
 
 proc antenna_nets {} {
   tee -variable text {check_antennas -verbose}
@@ -26,7 +24,9 @@ proc antenna_nets {} {
 # guides. The detailed router rips up neighbours of the nets that it routes,
 # so a round can move a violation to one of them, and a few rounds follow.
 # The margin asks for a jumper where the global route comes within half of
-# the limit, since its estimate reads lower than the routed wires.
+# the limit, since its estimate reads lower than the routed wires. The
+# change stage left no routing violation, and each round counts again.
+set violations 0
 set antenna_rounds 4
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
   set nets [antenna_nets]
@@ -40,15 +40,14 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
       odb::dbWire_destroy $wire
     }
   }
-  set part_master_db [[ord::get_db] findMaster $part_master]
-  $part_master_db setType CORE
-  global_route -congestion_iterations 50
+  route_globally
   repair_antennas sg13g2_antennanp -jumper_only -ratio_margin 50 -iterations 3
-  $part_master_db setType BLOCK
+  set rules [lift_rules]
   detailed_route -output_drc $::env(REPORT) -droute_end_iter 64 -verbose 1
+  restore_rules $rules
+  set violations [detailed_route_num_drvs]
 }
 set antennas [llength [antenna_nets]]
-set violations [detailed_route_num_drvs]
 utl::info FLW 415 "$violations routing violations, $antennas nets over an antenna ratio"
 if {$violations > 0 || $antennas > 0} {
   utl::error FLW 416 "the change's antennas are not repaired"
