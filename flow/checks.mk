@@ -142,12 +142,17 @@ flat-case-corners:
 
 # hold buffers at each level
 hold-area:
+	$(call hold_area,$(PART_FINAL)/mps_part.odb $(TOP_FINAL)/mps_top.odb)
+
+# $(1) databases
+define hold_area
 	@status=0; \
-	for db in $(PART_FINAL)/mps_part.odb $(TOP_FINAL)/mps_top.odb; do \
+	for db in $(1); do \
 	  output=$$(DB=$$db $(CHECK_OPENROAD) scripts/hold_area.tcl 2>&1) || status=1; \
 	  grep -E '^(PASS|FAIL) ' <<< "$$output" || { echo "$$output"; status=1; }; \
 	done; \
 	exit $$status
+endef
 
 # Three hold buffers among four cells must fail, fill left out.
 hold-area-selftest:
@@ -160,10 +165,15 @@ hold-area-selftest:
 
 # plain channels between the partitions
 channels:
+	$(call channels,$(TOP_FINAL)/mps_top.odb)
+
+# $(1) top database
+define channels
 	@status=0; \
-	output=$$(DB=$(TOP_FINAL)/mps_top.odb $(CHECK_OPENROAD) scripts/channels.tcl 2>&1) || status=1; \
+	output=$$(DB=$(1) $(CHECK_OPENROAD) scripts/channels.tcl 2>&1) || status=1; \
 	grep -E '^(gap|PASS|FAIL) ' <<< "$$output" || { echo "$$output"; status=1; }; \
 	exit $$status
+endef
 
 # A 60 um channel without rows must fail, and the rows' 60 um spine must not.
 channels-selftest:
@@ -187,3 +197,86 @@ ir-sum-selftest:
 	grep -F "FAIL ir sum: VDD 3.500%, VSS 1.500% over the levels, limit 3% (VDD over)" <<< "$$output" || \
 	  { echo "$$output"; echo "ir_sum did not fail VDD"; exit 1; }
 	@echo "ir-sum-selftest: PASS"
+
+# Design revision 2
+#
+# The metal-only change of release 1.2's routed top writes its final files
+# under build/eco/final with the top's own names, and the partitions stay
+# release 1.2's. Each check here runs as its release counterpart does, with
+# the changed top in place of the top. ECO_LAYOUT= takes the databases as they
+# stand and runs no layout stage.
+ECO_FINAL ?= build/eco/final
+SIGNOFF_ECO ?= build/signoff/mps_top_eco
+ECO_LAYOUT ?= route-part route-eco
+FLAT_ECO_NETLIST ?= $(ECO_FINAL)/mps_top.v
+FLAT_ECO_SPEF ?= $(ECO_FINAL)/mps_top_%.spef
+
+.PHONY: check-cells-final-eco flat-timing-eco clock-insertion-eco hold-area-eco channels-eco ir-sum-eco
+
+check-cells-final-eco: $(ECO_LAYOUT)
+	python3 scripts/check_cells.py $(ECO_FINAL)/mps_top.v --top mps_top --allow mps_part \
+	  --report $(CHECKS_OUT)/eco_cell_usage.txt
+
+flat-timing-eco:
+	$(call flat_sessions,flat_timing_eco,$(FLAT_CORNERS),$(FLAT_MODES),\
+	  DESIGN=mps_top CHECKS=timing SDC=constraints/mps_top_$$mode.sdc \
+	  NETLISTS="$(FLAT_PART_NETLIST) $(FLAT_ECO_NETLIST)" SPEF=$(subst %,$$spef_corner,$(FLAT_ECO_SPEF)) \
+	  BLOCKS="$(FLAT_PARTS)" BLOCK_SPEF=$(subst %,$$spef_corner,$(FLAT_PART_SPEF)))
+
+clock-insertion-eco:
+	$(call flat_sessions,clock_insertion_eco,$(FLAT_CORNERS),func,\
+	  DESIGN=mps_top CHECKS=insertion SDC=constraints/mps_top_func.sdc \
+	  NETLISTS="$(FLAT_PART_NETLIST) $(FLAT_ECO_NETLIST)" SPEF=$(subst %,$$spef_corner,$(FLAT_ECO_SPEF)) \
+	  BLOCKS="$(FLAT_PARTS)" BLOCK_SPEF=$(subst %,$$spef_corner,$(FLAT_PART_SPEF)))
+
+hold-area-eco:
+	$(call hold_area,$(PART_FINAL)/mps_part.odb $(ECO_FINAL)/mps_top.odb)
+
+channels-eco:
+	$(call channels,$(ECO_FINAL)/mps_top.odb)
+
+ir-sum-eco:
+	@python3 scripts/ir_sum.py part=$(SIGNOFF_PART) top_eco=$(SIGNOFF_ECO)
+
+# Spare cells
+#
+# The tables of the integration notes come from the placed databases, and
+# each spare that revision 2 takes is marked with its function from the
+# change's spare_use list, once the changed top shows it driving a load.
+SPARE_USE ?= eco/revision2.tcl
+SPARE_DOC ?= doc
+SPARE_CASES := $(CHECKS_OUT)/spare_list
+
+.PHONY: spare-list spare-list-selftest
+
+spare-list:
+	python3 scripts/spare_list.py --part build/part/pnr/7_dpl.odb --top build/top/pnr/7_dpl.odb \
+	  --eco $(ECO_FINAL)/mps_top.odb --use $(SPARE_USE) \
+	  --rst $(SPARE_DOC)/spare_clusters.rst --csv $(SPARE_DOC)/spare_cells.csv
+
+# A one-cluster case whose or2 and flop are taken must pass with both
+# listed. A listed spare that does not exist, a listed spare left open and
+# a taken spare that is not listed must each fail.
+SPARE_LIST_CASE = python3 scripts/spare_list.py --part tests/cases/spare_list_placed.def \
+  --top tests/cases/spare_list_placed.def --eco tests/cases/spare_list_$(1).def --use tests/cases/spare_use_$(2).tcl \
+  --rst $(SPARE_CASES)/spare_clusters.rst --csv $(SPARE_CASES)/spare_cells.csv
+
+spare-list-selftest:
+	@mkdir -p $(SPARE_CASES)
+	@output=$$($(call SPARE_LIST_CASE,eco,case) 2>&1) || { echo "$$output"; echo "spare_list failed the clean case"; exit 1; }; \
+	for line in "spare_c00_or2,sg13g2_or2_1,0.00,0.00,R0,high,PAIR_LAST tlast select" \
+	    "spare_c00_flop0,sg13g2_sdfrbp_1,2.88,0.00,R0,low,DRAIN_DELAY.PAIR_LAST register"; do \
+	  grep -F "$$line" $(SPARE_CASES)/spare_cells.csv || { echo "$$output"; echo "spare_list did not write: $$line"; exit 1; }; \
+	done
+	$(call spare_list_rejects,eco,missing,spare_c07_or2: listed in spare_use but not in the changed top)
+	$(call spare_list_rejects,placed,case,spare_c00_flop0: listed in spare_use but its outputs drive nothing)
+	$(call spare_list_rejects,eco,unlisted,spare_c00_or2: drives a load in the changed top but is not in spare_use)
+	@echo "spare-list-selftest: PASS"
+
+# $(1) changed case, $(2) spare_use case, $(3) the line that must be printed
+define spare_list_rejects
+	@if output=$$($(call SPARE_LIST_CASE,$(1),$(2)) 2>&1); then \
+	  echo "$$output"; echo "spare_list passed spare_use_$(2).tcl on spare_list_$(1).def"; exit 1; \
+	fi; \
+	grep -F "$(3)" <<< "$$output" || { echo "$$output"; echo "spare_list did not report: $(3)"; exit 1; }
+endef

@@ -20,3 +20,10 @@ reset-sim-selftest: final-netlists
 	grep -Fx "reset-sim: FAIL, 1 outputs unknown" <<< "$$output" > /dev/null || \
 	  { echo "reset_sim failed on more than lane_ready[3]"; exit 1; }
 	@echo "reset-sim-selftest: PASS"
+
+# the changed top of design revision 2 with release 1.2's partitions
+.PHONY: reset-sim-eco
+
+reset-sim-eco: final-netlists-eco
+	python3 scripts/reset_sim.py --part build/part/final/mps_part.v --top $(ECO_FINAL)/mps_top.v \
+	  --work $(RESET_SIM)/eco

@@ -22,3 +22,14 @@ scan-sim-selftest: final-netlists
 	grep -E "captured bits differ|flop states differ" <<< "$$output" > /dev/null || \
 	  { echo "scan_sim failed before the capture check"; exit 1; }
 	@echo "scan-sim-selftest: PASS"
+
+# The changed top of design revision 2 with release 1.2's partitions. Its
+# spare flops keep their scan pins tied, so the ones that it takes are on no
+# chain either, and the run counts them.
+.PHONY: final-netlists-eco scan-sim-eco
+
+final-netlists-eco: $(ECO_LAYOUT)
+
+scan-sim-eco: final-netlists-eco
+	python3 scripts/scan_sim.py --part build/part/final/mps_part.v --top $(ECO_FINAL)/mps_top.v \
+	  --work $(SCAN_SIM)/eco

@@ -10,6 +10,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from check_cells import KEYWORDS, SRAM, read_liberty, read_netlist, removed_cells
+from spare_list import NAME, SpareUseError, read_spare_use, spare_use_problems, taken_spares
 
 DIODE = "sg13g2_antennanp"
 FILL = re.compile(r"sg13g2_fill_\d+")
@@ -25,6 +26,9 @@ STEPS = [
 ]
 ROWS = ["logic"] + [name for name, _ in STEPS] + ["antenna diodes"]
 INSTANCE = re.compile(r"(\\\S+|[\w$]+)\s*(?:#\s*\(.*?\)\s*)?(\\\S+|[\w$]+)\s*\(", re.S)
+PIN = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
+NET = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\s*\[\s*\d+\s*\])?")
+PORT = re.compile(r"^\s*output\s+(?:\[(\d+):(\d+)\]\s*)?(.*)$", re.S)
 
 
 class Level:
@@ -41,10 +45,27 @@ class Level:
         text = re.sub(r"/\*.*?\*/|\(\*.*?\*\)", " ", text, flags=re.S)
         text = re.sub(r"//[^\n]*", "", text)
         self.instances = []
+        self.pins = {}
+        self.outputs = set()
         for statement in text.split(";"):
-            match = INSTANCE.match(statement.strip())
+            statement = statement.strip()
+            match = INSTANCE.match(statement)
             if match and match.group(1) not in KEYWORDS and match.group(1) != "module":
-                self.instances.append((match.group(2).lstrip("\\"), match.group(1).lstrip("\\")))
+                name = match.group(2).lstrip("\\")
+                self.instances.append((name, match.group(1).lstrip("\\")))
+                self.pins[name] = {pin: nets(value) for pin, value in PIN.findall(statement[match.end():])}
+                continue
+            # Output ports and assigns both count as a load of the nets they name.
+            port = PORT.match(statement)
+            if port:
+                for word in re.split(r"[\s,]+", port.group(3).strip()):
+                    if port.group(1):
+                        low, high = sorted(map(int, port.group(1, 2)))
+                        self.outputs.update(f"{word}[{bit}]" for bit in range(low, high + 1))
+                    elif word:
+                        self.outputs.add(word)
+            elif statement.startswith("assign"):
+                self.outputs.update(nets(statement[len("assign"):]))
         self.counts = collections.Counter(cell for _, cell in self.instances)
 
         # the database's list, fill included
@@ -56,6 +77,25 @@ class Level:
                 cell, count = line.split()
                 self.database[cell] = int(count)
         self.fill = collections.Counter({cell: count for cell, count in self.database.items() if FILL.fullmatch(cell)})
+
+    def spares(self, output_pins):
+        """{spare: (master, [load])} of this level, a load being an instance or "port" """
+        connections = collections.defaultdict(list)
+        for name, pins in self.pins.items():
+            for pin, found in pins.items():
+                for net in found:
+                    connections[net].append((name, pin))
+        spares = {}
+        for name, cell in self.instances:
+            if not NAME.fullmatch(name):
+                continue
+            loads = []
+            for pin in output_pins.get(cell, ()):
+                for net in self.pins[name].get(pin, []):
+                    loads += [other for other, other_pin in connections[net] if (other, other_pin) != (name, pin)]
+                    loads += ["port"] if net in self.outputs else []
+            spares[name] = (cell, loads)
+        return spares
 
     def step(self, name, cell):
         if cell == DIODE:
@@ -78,6 +118,22 @@ class Level:
             found["fill"][0] += count
             found["fill"][1] += count * areas.get(cell, 0.0)
         return found
+
+
+def nets(text):
+    text = re.sub(r"\d*'[bhdo][0-9a-fA-FxXzZ_]+", " ", text)
+    return [re.sub(r"\s+", "", net) for net in NET.findall(text)]
+
+
+def output_pins(path):
+    """{cell: [output pin]} from a Liberty file"""
+    pins = {}
+    parts = re.split(r"\n\s*cell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", Path(path).read_text())
+    for name, body in zip(parts[1::2], parts[2::2]):
+        groups = re.split(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body)
+        pins[name] = list(dict.fromkeys(pin for pin, group in zip(groups[1::2], groups[2::2])
+                                        if re.match(r"[^{}]*?\bdirection\s*:\s*\"?output", group, re.S)))
+    return pins
 
 
 def read_areas(paths):
@@ -119,6 +175,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--part", nargs=2, type=Path, required=True, metavar=("NETLIST", "CELLS"))
     parser.add_argument("--top", nargs=2, type=Path, required=True, metavar=("NETLIST", "CELLS"))
+    parser.add_argument("--spare-use", type=Path,
+                        help="the Tcl file of a metal change whose spare_use list names the top's spares it takes")
     parser.add_argument("--report", type=Path)
     arguments = parser.parse_args()
 
@@ -177,6 +235,32 @@ def main():
                      f"{share(row_area, area + row_area)}")
     macros = copies * part.counts[SRAM] + top.counts[SRAM]
     lines += ["", f"SRAM macros in the block: {macros}"]
+
+    # Spares that a metal change takes at the top, each confirmed by a load
+    # on its output
+    if arguments.spare_use:
+        kit_lib = kit / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+        spares = top.spares(output_pins(kit_lib))
+        taken = taken_spares(spares)
+        try:
+            entries = read_spare_use(arguments.spare_use)
+            errors += spare_use_problems(entries, spares, taken)
+        except SpareUseError as error:
+            entries = []
+            errors.append(str(error))
+        listed = [(name, function) for name, function in entries if name in spares]
+        clusters = collections.defaultdict(lambda: [0, 0])
+        for name in spares:
+            cluster = NAME.fullmatch(name).group(1)
+            clusters[cluster][0] += 1
+            clusters[cluster][1] += name in dict(listed)
+        lines += ["", f"{top.name} spares taken by the change ({arguments.spare_use}): {len(listed)} of {len(spares)}, "
+                      f"{len(spares) - len(listed)} left",
+                  f"  {'spare':24s} {'cell':18s} function"]
+        lines += [f"  {name:24s} {spares[name][0]:18s} {function}" for name, function in sorted(listed)]
+        lines += ["", f"  {'cluster':24s} {'cells':>5s} {'taken':>5s} {'left':>5s}"]
+        lines += [f"  {cluster:24s} {cells:5d} {used:5d} {cells - used:5d}"
+                  for cluster, (cells, used) in sorted(clusters.items())]
 
     lines += ["", "approved cells only" if not errors else f"{len(errors)} violations:"] + errors
     report = "\n".join(lines) + "\n"

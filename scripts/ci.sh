@@ -27,9 +27,12 @@ step() {
   grep -E "^(PASS|FAIL|OPEN|SIGNOFF|figures)" "$out/$name.log" | sed 's/^/   /' || true
 }
 
-# sign-off tool: lock, design, bench, coverage and mutants at both levels
+# sign-off tool: lock, design, bench, coverage and mutants at both levels,
+# and on the patched sources of design revision 2
 step top-function signoff run signoff/mps_top.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-top" -j "$jobs"
 step part-function signoff run signoff/mps_part.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-part" -j "$jobs"
+step eco-src make eco-src
+step eco-function signoff run signoff/mps_top_eco.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-eco" -j "$jobs"
 
 # own checks seen to fail on a bad input
 step check-cells-selftest make check-cells-selftest
@@ -42,6 +45,7 @@ step channels-selftest make channels-selftest
 step ir-sum-selftest make ir-sum-selftest
 step cell-usage-selftest make cell-usage-selftest
 step rate-selftest make rate-selftest
+step spare-list-selftest make spare-list-selftest
 
 # flow: synthesis of both levels, the partition through detailed placement
 step check-cells make check-cells

@@ -15,6 +15,8 @@ PART_CHAINS = 2
 SCAN_CELLS = ("sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2", "sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2")
 LATE_NET = "scan_en_late"
 SPARE_PREFIX = "spare_"
+FLOP_CELL = re.compile(r"sg13g2_s?df\w+")
+TIE_CELLS = ("sg13g2_tielo", "sg13g2_tiehi")
 
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 CELL_MODELS = KIT / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v"
@@ -90,6 +92,24 @@ class Netlist:
         """Scan flops that belong on a chain. Spare flops have their scan pins tied and stay off the chains."""
         return sorted(name for name, (cell, _) in self.cells.items()
                       if cell in SCAN_CELLS and not name.startswith(SPARE_PREFIX))
+
+    def spare_flops(self):
+        """Spare scan flops: {name: (whether Q or Q_N drives a load, whether SCE is on a tie cell)}"""
+        ties = {pins[pin] for cell, pins in self.cells.values() if cell in TIE_CELLS
+                for pin in ("L_LO", "L_HI") if pins.get(pin)}
+        spares = {}
+        for name, (cell, pins) in self.cells.items():
+            if cell in SCAN_CELLS and name.startswith(SPARE_PREFIX):
+                nets = [pins[pin] for pin in ("Q", "Q_N") if pins.get(pin)]
+                used = any(net in self.forward or any(load[0] != name for load in self.loads.get(net, []))
+                           for net in nets)
+                spares[name] = (used, pins.get("SCE") in ties or pins.get("SCE") in ("1'b0", "1'b1"))
+        return spares
+
+    def plain_flops(self):
+        """Flops of a kind that has no scan input"""
+        return sorted(name for name, (cell, _) in self.cells.items()
+                      if FLOP_CELL.fullmatch(cell) and cell not in SCAN_CELLS)
 
     def instances_of(self, master):
         return sorted(name for name, (cell, _) in self.cells.items() if cell == master)
@@ -355,6 +375,20 @@ def main():
     failures = 0
     print(f"scan-sim: {flop_count} scan flops on {CHAINS} chains, {memory_count} SRAMs, "
           f"{args.patterns} capture patterns, longest chain {longest}")
+
+    # Spare flops keep their scan pins tied, so they are on no chain, and
+    # neither is a spare flop that a metal change has taken for a register.
+    top_spares = top.spare_flops()
+    part_spares = part.spare_flops()
+    spare_count = len(top_spares) + len(blocks) * len(part_spares)
+    taken = sorted(name for name, (used, _) in top_spares.items() if used)
+    taken += sorted(f"{block}/{name}" for block in blocks for name, (used, _) in part_spares.items() if used)
+    tied = sum(tie for _, tie in top_spares.values()) + len(blocks) * sum(tie for _, tie in part_spares.values())
+    plain = len(top.plain_flops()) + len(blocks) * len(part.plain_flops())
+    print(f"scan-sim: {spare_count + plain} flops on no chain: {spare_count} spare flops "
+          f"({len(top_spares)} in the top, {len(part_spares)} in each partition, {tied} with scan enable on a tie cell), "
+          f"{len(taken)} of which drive a load" + (f" ({', '.join(taken)})" if taken else "")
+          + f", and {plain} flops without a scan input")
     for index, chain in enumerate(chains):
         problems = []
         length = measured_length(inputs[index], outputs[index], flush, longest)

@@ -1,15 +1,20 @@
 #!/usr/bin/env bash
-# Both levels to GDS, the sign-off command at each level, then the project's own checks.
+# Both levels and design revision 2's changed top to GDS, the sign-off command on each, then the project's own checks.
 # A step that fails is counted and the rest still run.
 set -u
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-8}
 
-# SIGNOFF_RELEASE=1 applies the release bars at both levels
-release=()
+# SIGNOFF_RELEASE=1 applies the release bars at every level
+flags=()
 if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
-  release=(--release)
+  flags+=(--release)
+fi
+
+# SIGNOFF_RECORD=1 records sign-off's figures of this build in runs/signoff.csv
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  flags+=(--record)
 fi
 out=build/signoff
 mkdir -p "$out"
@@ -36,9 +41,13 @@ step() {
   grep -E "$pattern" "$out/$name.log" | sed "s/^/   $name: /" | head -40 || true
 }
 
-# layout of both levels, the partition first
+# layout of both levels, the partition first, then revision 2's metal
+# change on the routed top. Its patched sources and their netlist, which
+# sign-off takes as the reference, are made beside it.
 step route-part make route-part views-part
 step route-top make route-top
+step route-eco make route-eco
+step synth-eco make synth-eco
 
 # Own checks on the final layouts, beside the sign-off runs. None of these
 # reads a sign-off report.
@@ -53,21 +62,37 @@ own_checks() {
   step views make views
   step cell-usage make cell-usage
   step rate make rate
+
+  # the changed top, with the partitions of release 1.2
+  step check-cells-final-eco make check-cells-final-eco
+  step flat-timing-eco make flat-timing-eco
+  step clock-insertion-eco make clock-insertion-eco
+  step hold-area-eco make hold-area-eco
+  step channels-eco make channels-eco
+  step scan-sim-eco make scan-sim-eco
+  step reset-sim-eco make reset-sim-eco
+  step cell-usage-eco make cell-usage-eco
+  step rate-eco make rate-eco
+  step antenna-strict-eco make antenna-strict-eco
+
   step selftests make check-cells-selftest check-floorplan-selftest check-crossing-resets-selftest \
     scan-sim-selftest reset-sim-selftest flat-timing-selftest clock-insertion-selftest \
-    hold-area-selftest channels-selftest ir-sum-selftest cell-usage-selftest rate-selftest
+    hold-area-selftest channels-selftest ir-sum-selftest cell-usage-selftest rate-selftest spare-list-selftest \
+    eco-change-selftest
 }
 own_checks &
 own=$!
 
 # the sign-off command, every check; the top's levels and LVS checks read
 # the partition's finished run, so the partition goes first
-step signoff-part signoff run signoff/mps_part.toml --out "$out/mps_part" -j "$jobs" "${release[@]}"
-step signoff-top signoff run signoff/mps_top.toml --out "$out/mps_top" -j "$jobs" "${release[@]}"
+step signoff-part signoff run signoff/mps_part.toml --out "$out/mps_part" -j "$jobs" "${flags[@]}"
+step signoff-top signoff run signoff/mps_top.toml --out "$out/mps_top" -j "$jobs" "${flags[@]}"
+step signoff-eco signoff run signoff/mps_top_eco.toml --out "$out/mps_top_eco" -j "$jobs" "${flags[@]}"
 wait "$own"
 
 # checks that read the sign-off reports
 step ir-sum make ir-sum
+step ir-sum-eco make ir-sum-eco
 step views-check make views-check views-check-selftest
 
 passed=$(grep -lx pass "$out"/*.step | wc -l)

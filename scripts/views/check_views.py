@@ -13,6 +13,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent.parent
 SRAM = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 LEVELS = {"mps_part": "part", "mps_top": "top"}
+FOLDERS = ["mps_part", "mps_top"]
 MODES = ["func", "shift", "capture"]
 # sign-off's name of each corner
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
@@ -30,6 +31,12 @@ class Check:
         self.lines = []
         self.failures = []
         self.sources = {}
+        # {folder: design}, a folder holding one design's views under the
+        # design's own file names
+        self.folders = {}
+        for entry in arguments.levels:
+            folder, _, design = entry.partition("=")
+            self.folders[folder] = design or folder
 
     def say(self, line):
         print(line, flush=True)
@@ -64,18 +71,20 @@ def digest(path):
     return total.hexdigest()
 
 
-def signoff_figures(check, design, source):
+def signoff_figures(check, folder, source):
     """Sign-off's figures, if its report is of the database that the views came from"""
-    report = check.arguments.signoff / design / "report.json"
+    design = check.folders[folder]
+    report = check.arguments.signoff / folder / "report.json"
     if not report.is_file():
-        check.say(f"{design}: no sign-off report at {report}, nothing to compare")
+        check.say(f"{folder}: no sign-off report at {report}, nothing to compare")
         return {}
     data = json.loads(report.read_text())
-    signed = next((value for path, value in data.get("inputs", {}).items() if path.endswith(f"{design}.odb")), None)
-    if signed != source:
-        check.say(f"{design}: the sign-off report ({data.get('verdict')}) is of another database, nothing to compare")
+    # A metal change's report also names the database that it started from.
+    signed = [value for path, value in data.get("inputs", {}).items() if path.endswith(f"{design}.odb")]
+    if source not in signed:
+        check.say(f"{folder}: the sign-off report ({data.get('verdict')}) is of another database, nothing to compare")
         return {}
-    check.say(f"{design}: sign-off report {data.get('verdict')} on the same database")
+    check.say(f"{folder}: sign-off report {data.get('verdict')} on the same database")
     return data.get("figures", {})
 
 
@@ -109,15 +118,16 @@ def check_timing(check):
     platform = str(check.arguments.platform)
     check.say("")
     check.say("Timing in sta: hand-off netlist, SPEF and mode SDC resolved for the corner; sign-off figure and difference")
-    for design, level in LEVELS.items():
-        figures = signoff_figures(check, design, check.sources[design])
+    width = max(8, *map(len, check.folders))
+    for folder, design in check.folders.items():
+        figures = signoff_figures(check, folder, check.sources[folder])
         unannotated = set()
         for mode in check.arguments.modes:
             for corner in check.arguments.corners:
-                name = f"timing_{design}_{mode}_{corner}"
+                name = f"timing_{folder}_{mode}_{corner}"
                 output = check.run(name, ["sta", "-no_init", "-no_splash", "-exit", "-threads", str(check.arguments.threads),
                                           str(ROOT / "scripts/views/timing.tcl")],
-                                   {"LEVEL": level, "CORNER": corner, "MODE": mode, "VIEWS": str(check.views / design),
+                                   {"LEVEL": LEVELS[design], "CORNER": corner, "MODE": mode, "VIEWS": str(check.views / folder),
                                     "PART_VIEWS": str(check.views / "mps_part"), "PLATFORM_DIR": platform})
                 if output is None:
                     continue
@@ -127,7 +137,7 @@ def check_timing(check):
                     check.fail(f"{name}: no slack printed")
                     continue
                 setup, hold = float(slack.group(1)), float(slack.group(2))
-                line = f"  {design:8s} {mode:7s} {corner:4s}  setup {setup:+8.3f}  hold {hold:+7.3f} ns"
+                line = f"  {folder:{width}s} {mode:7s} {corner:4s}  setup {setup:+8.3f}  hold {hold:+7.3f} ns"
                 signed = [figures.get(f"{kind}_slack_{mode}_{CORNERS[corner]}_ns") for kind in ("setup", "hold")]
                 if None not in signed:
                     apart = [round(1000 * (setup - signed[0])), round(1000 * (hold - signed[1]))]
@@ -137,7 +147,7 @@ def check_timing(check):
                 unannotated.add(loose.group(1) if loose else "an unknown number of")
                 check.say(line)
         if unannotated:
-            check.say(f"  {design}: {' or '.join(sorted(unannotated))} drivers without parasitics in each session")
+            check.say(f"  {folder}: {' or '.join(sorted(unannotated))} drivers without parasitics in each session")
 
 
 def check_links(check):
@@ -145,8 +155,8 @@ def check_links(check):
     lefs = [platform / "lef/sg13g2_tech.lef", platform / "lef/sg13g2_stdcell.lef"]
     check.say("")
     check.say("Abstracts and Liberty in openroad, pins against the netlists")
-    for design in LEVELS:
-        folder = check.views / design
+    for name, design in check.folders.items():
+        folder = check.views / name
         netlist = ports(folder / f"{design}.v", design)
         pins, supplies = lef_pins(folder / f"{design}.lef", design)
         problems = []
@@ -160,25 +170,34 @@ def check_links(check):
                 problems.append(f"{corner} Liberty's pg_pin groups and LEF's supplies differ in "
                                 f"{sorted(library_supplies ^ supplies)[:4]}")
         for problem in problems:
-            check.fail(f"pins {design}: {problem}")
+            check.fail(f"pins {name}: {problem}")
         if not problems:
-            check.say(f"  {design}: LEF {len(pins)} pins ({len(supplies)} supply), Liberty the same with supplies as pg_pin at "
+            check.say(f"  {name}: LEF {len(pins)} pins ({len(supplies)} supply), Liberty the same with supplies as pg_pin at "
                       f"{', '.join(CORNERS)}, netlist {len(netlist)} ports")
 
-    # The top's netlist with the partition's views, as the top's flow reads
+    # Each top's netlist with the partition's views, as the top's flow reads
     # them, and the top's views under a one-instance chip, as an integrator
     # reads them.
     part = check.views / "mps_part"
-    output = check.run("link_mps_top", ["openroad", "-exit", "-no_init", "-threads", str(check.arguments.threads),
-                                        str(ROOT / "scripts/views/link.tcl")],
-                       {"DESIGN": "mps_top", "NETLIST": str(check.views / "mps_top/mps_top.v"),
+    for folder, design in check.folders.items():
+        if design == "mps_top":
+            link_top(check, folder, lefs, part)
+
+
+def link_top(check, folder, lefs, part):
+    platform = check.arguments.platform
+    top = check.views / folder
+    suffix = folder[len("mps_top"):] if folder.startswith("mps_top") else f"_{folder}"
+    output = check.run(f"link_{folder}", ["openroad", "-exit", "-no_init", "-threads", str(check.arguments.threads),
+                                         str(ROOT / "scripts/views/link.tcl")],
+                       {"DESIGN": "mps_top", "NETLIST": str(top / "mps_top.v"),
                         "LEFS": " ".join(map(str, lefs + [part / "mps_part.lef"])),
                         "LIBS": f"{platform}/lib/sg13g2_stdcell_slow_1p08V_125C.lib {part}/mps_part_slow.lib"})
     if output is not None:
-        check.say("  " + output.strip().splitlines()[-1])
+        check.say("  " + output.strip().splitlines()[-1] + (f" ({folder})" if suffix else ""))
 
-    chip = check.logs / "mps_chip.v"
-    top_ports = ports(check.views / "mps_top/mps_top.v", "mps_top")
+    chip = check.logs / f"mps_chip{suffix}.v"
+    top_ports = ports(top / "mps_top.v", "mps_top")
     buses = {}
     for bit in top_ports:
         match = re.fullmatch(r"(\S+)\[(\d+)\]", bit)
@@ -190,22 +209,24 @@ def check_links(check):
     chip.write_text(f"module mps_chip ({', '.join(sorted(buses))});\n" + "\n".join(declarations)
                     + f"\n  mps_top u_mps_top (\n{connections});\nendmodule\n")
     for corner in CORNERS:
-        output = check.run(f"link_mps_chip_{corner}", ["openroad", "-exit", "-no_init", "-threads", str(check.arguments.threads),
-                                                       str(ROOT / "scripts/views/link.tcl")],
+        output = check.run(f"link_mps_chip{suffix}_{corner}", ["openroad", "-exit", "-no_init", "-threads", str(check.arguments.threads),
+                                                              str(ROOT / "scripts/views/link.tcl")],
                            {"DESIGN": "mps_chip", "NETLIST": str(chip),
-                            "LEFS": " ".join(map(str, lefs[:1] + [check.views / "mps_top/mps_top.lef"])),
-                            "LIBS": str(check.views / f"mps_top/mps_top_{corner}.lib")})
+                            "LEFS": " ".join(map(str, lefs[:1] + [top / "mps_top.lef"])),
+                            "LIBS": str(top / f"mps_top_{corner}.lib")})
         if output is not None:
-            check.say(f"  {output.strip().splitlines()[-1]} ({corner} Liberty)")
+            check.say(f"  {output.strip().splitlines()[-1]} ({corner} Liberty{f', {folder}' if suffix else ''})")
 
 
 def check_layouts(check):
     check.say("")
     check.say("GDS in klayout")
-    for design, blocks in (("mps_part", SRAM), ("mps_top", "mps_part")):
-        folder = check.views / design
+    for name, design in check.folders.items():
+        blocks = SRAM if design == "mps_part" else "mps_part"
+        folder = check.views / name
         cells = [line.split()[0] for line in (folder / f"{design}.cells").read_text().splitlines() if line.strip()]
-        output = check.run(f"gds_{design}", ["klayout", "-zz", "-rd", f"gds={folder / f'{design}.gds'}", "-rd", f"design={design}",
+        output = check.run(f"gds_{name}", ["klayout", "-zz", "-rd", f"gds={folder / f'{design}.gds'}", "-rd", f"design={design}",
+                                          "-rd", f"label={name}",
                                             "-rd", f"masters={' '.join(cells)}", "-rd", f"sram={SRAM}",
                                             "-rd", f"blocks={blocks}", "-r", str(ROOT / "scripts/views/gds.py")])
         if output is not None:
@@ -216,7 +237,9 @@ def check_layouts(check):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", type=Path, required=True)
-    parser.add_argument("--signoff", type=Path, required=True)
+    parser.add_argument("--levels", nargs="+", default=FOLDERS, metavar="FOLDER[=DESIGN]",
+                        help="folders under --views, each with one design's views; mps_part must be one")
+    parser.add_argument("--signoff", type=Path, required=True, help="sign-off output, a folder for each of --levels")
     parser.add_argument("--platform", type=Path, required=True)
     parser.add_argument("--modes", nargs="+", choices=MODES, default=MODES)
     parser.add_argument("--corners", nargs="+", choices=list(CORNERS), default=list(CORNERS))
@@ -227,16 +250,18 @@ def main():
     # The netlist stage notes the database that the views come from. A
     # database that changed since then makes every comparison meaningless.
     check = Check(arguments)
-    for design in LEVELS:
-        record = arguments.views / design / f"{design}.source"
+    if "mps_part" not in check.folders or any(design not in LEVELS for design in check.folders.values()):
+        parser.error(f"--levels must name mps_part, and each design must be one of {', '.join(LEVELS)}")
+    for folder, design in check.folders.items():
+        record = arguments.views / folder / f"{design}.source"
         if not record.is_file():
-            check.fail(f"{design}: no {record}")
+            check.fail(f"{folder}: no {record}")
             continue
         source, odb = record.read_text().split()
-        check.sources[design] = source
-        check.say(f"{design}: views from {odb} (sha256 {source[:12]})")
+        check.sources[folder] = source
+        check.say(f"{folder}: views from {odb} (sha256 {source[:12]})")
         if not (ROOT / odb).is_file() or digest(ROOT / odb) != source:
-            check.fail(f"{design}: {odb} has changed since the views were written")
+            check.fail(f"{folder}: {odb} has changed since the views were written")
     if not check.failures:
         check_timing(check)
         check_links(check)

@@ -3,6 +3,9 @@ import sys
 
 import pya
 
+# the views' folder, for a design with more than one
+label = globals().get("label", design)
+
 layout = pya.Layout()
 layout.read(gds)
 tops = [cell.name for cell in layout.top_cells()]
@@ -34,9 +37,9 @@ if top is not None:
         name = instance.cell.name
         placed[name] = placed.get(name, 0) + (instance.size() if instance.is_regular_array() else 1)
 summary = ", ".join(f"{placed.get(name, 0)} x {name}" for name in blocks.split())
-print(f"gds {design}: {len(tops)} top cell ({', '.join(tops)}), {layout.cells()} cells, "
+print(f"gds {label}: {len(tops)} top cell ({', '.join(tops)}), {layout.cells()} cells, "
       f"{len(empty)} empty (inside the SRAM), {len(masters.split())} masters found"
       + (f", {summary} placed" if summary else ""))
 for problem in problems:
-    print(f"gds {design}: {problem}")
+    print(f"gds {label}: {problem}")
 sys.exit(1 if problems else 0)
