@@ -448,9 +448,10 @@ XOR, a 2-input mux, an AOI21 and an OAI21, and the tie cells that hold
 their inputs: one ``sg13g2_tiehi`` and four ``sg13g2_tielo``. Outputs are
 open. Every spare is placed FIRM and the gates and ties are ``dont_touch``.
 A spare flop sits in reset with its clock pin tied, so it is on no clock
-tree and no scan chain. A change that uses one connects its ``CLK`` to the
-nearest leaf net of the tree and its ``RESET_B`` to its domain's reset, and
-lists the spares that it uses under ``except`` in its ``[frozen]`` table.
+tree and no scan chain. A change that uses one connects its ``CLK`` to a
+leaf net of the tree that has room under the fanout limit and its
+``RESET_B`` to a net of its domain's reset, as design revision 2 does
+below. Its scan pins stay tied, so it stays off the chains.
 Every copy of the partition holds the partition's clusters, at the same
 place in the partition's own frame. ``doc/spare_cells.csv`` gives every
 spare cell with its place and tie nets.
@@ -464,6 +465,115 @@ top (153.3 and 142.4 um in a straight line), somewhat over the 100 um asked
 for. A finer grid was not tried.
 
 .. include:: spare_clusters.rst
+
+Design revision 2
+-----------------
+
+Release 1.3 carries design revision 2 of the top: ID reads ``0x4d50_5302``
+and DRAIN_DELAY gains ``PAIR_LAST`` (bit 16), which frames a drain as 32
+packets of 64 beats (interface specification, Design revisions). It is made
+on release 1.2's routed top by changing the signal layers only. The
+partitions, the cells, their places, the fill, the pins and the power grid
+stay those of release 1.2.
+
+The checkout keeps release 1.2's sources, so ``make`` still builds release
+1.2. Revision 2 lives beside it:
+
+==========================  ==================================================
+File or target              Content
+==========================  ==================================================
+``eco/revision2.patch``     The RTL, model and bench edits. ``make eco-src``
+                            applies them to a copy in ``build/eco/src``, and
+                            ``make synth-eco`` synthesizes the copy as the
+                            reference netlist for equivalence. The copy is
+                            never placed.
+``eco/revision2.tcl``       The change as three tables: each spare and the
+                            function it takes, each spare pin joined to a
+                            net, and each existing pin moved to a new net,
+                            with the revision 2 logic beside each group.
+``make route-eco``          The change stage on ``build/top/final``
+                            (``flow/eco/1_change.tcl``), metal-only antenna
+                            repair (``flow/eco/2_antenna.tcl``), then the
+                            top's GDS stage into ``build/eco/final``.
+``signoff/mps_top_eco.toml``  Sign-off of the changed top: the same limits,
+                            a ``[frozen]`` table that starts from release
+                            1.2's routed top, and the change's own goals.
+==========================  ==================================================
+
+The change stage lists every pin that it cuts and joins, and stops before
+any edit on a cell, pin or net that it does not find, on a clock tap that is
+not a leaf of the register tree, and on a tap net that already has 8 loads.
+
+Logic
+~~~~~
+
+The new logic was mapped by hand onto nets of the final netlist, whose
+functions were found by simulating the netlist's cones with random values,
+invalid states of the one-hot access FSM included, and comparing each net
+with the RTL's terms:
+
+=====================  =====================================================
+Spares                 Revision 2 logic
+=====================  =====================================================
+c07 flop0, mux2        ``pair_last``, loaded with ``write_data[16]`` where
+                       DRAIN_DELAY is written (``u_regs/_0517_`` low).
+c07 nor2, nand2, or2;  Bit 16 of the answer word on a local read of
+c09 and2               DRAIN_DELAY, added into ``u_regs/_1308_.A2``.
+c08 and2, inv2, or2    Bits 0 and 1 of the answer word on an ID read,
+                       into ``u_regs/_0978_.A`` and ``u_regs/_0955_.A``.
+c08 flop0, mux2, buf4  ``pair_drain``, the drain's copy of ``pair_last``,
+                       loaded at drain start (``u_drain/net6570`` low). The
+                       buffer drives its inverse to the stream end.
+c28 flop0, mux2,       ``pair_beat``, loaded with the stream register
+nor2, and2             (``u_drain/_0196_``) for a loaded beat whose index
+                       modulo 64 is 63 in a pair drain.
+c31 or2                ``m_axis_tlast`` = ``last_beat`` | ``pair_beat``,
+                       into the input of the port buffer ``output4472``.
+=====================  =====================================================
+
+Release 1.2's register ``u_drain/m_axis_tlast`` keeps its logic and becomes
+``last_beat``, which ends the drain. Its repeated copy ``net5589`` now
+reaches the port buffer through the OR gate, so ``m_axis_tlast`` comes from
+two registers through one gate and keeps its port buffer. The new
+registers' output nets take the RTL's register names (``u_regs/pair_last``,
+``u_drain/pair_drain``, ``u_drain/pair_beat``), so that sign-off pairs them
+with the RTL. The spare list above marks the 17 spares taken and counts
+those left in each cluster.
+
+Taps
+~~~~
+
+Every leaf of the register tree near clusters c07 and c08 already had 8
+sinks, so each new flop takes the nearest ungated leaf with room. The
+reset taps are nets of the core reset's tree.
+
+==================  ===================  ===========================  ================
+Register            Spare                Clock leaf (sinks before)    Reset net (loads)
+==================  ===================  ===========================  ================
+``pair_last``       ``spare_c07_flop0``  ``clknet_leaf_125_clk_regs``  ``net2992`` (4)
+                                         (6), 180 um away
+``pair_drain``      ``spare_c08_flop0``  ``clknet_leaf_112_clk_regs``  ``net2999`` (4)
+                                         (6), 130 um away
+``pair_beat``       ``spare_c28_flop0``  ``clknet_leaf_74_clk_regs``   ``u_drain/net3039``
+                                         (7), 44 um away               (4)
+==================  ===================  ===========================  ================
+
+The three flops' scan pins stay tied low, so they are on no chain, and the
+scan simulation counts them among the spare flops on no chain.
+
+Routing
+~~~~~~~
+
+Only the nets whose pins changed lose their wires and are routed again,
+from global route with the top's layers and adjustments. The clock nets'
+non-default rule (double spacing) is lifted while the detailed router runs
+and set again after, because the router reads about 800 spacing markers on
+the tapers of those nets' routed wires and would otherwise reroute some 280
+nets all over the top. Without the rule it finds none, and it moves only a
+few neighbours of the new wires. The three clock leaves that gain a flop are
+routed with the default spacing. Antenna ratios that the new wires break are
+repaired by routing those nets again with jumpers to a higher layer, since
+no diode can be added.
 
 Verification
 ------------
