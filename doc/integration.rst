@@ -356,7 +356,9 @@ Views
 -----
 
 ``make views`` writes the hand-off views of both levels from the final
-databases into ``build/views/mps_part`` and ``build/views/mps_top``. Every
+databases into ``build/views/mps_part`` and ``build/views/mps_top``, and
+those of the changed top of design revision 2 into
+``build/views/mps_top_eco``, with the same files and names. Every
 view is written again only when the digest of its inputs changes.
 ``make views-check`` then reads each view back with the tool that takes it:
 the netlist, SPEF and SDC by OpenSTA in every mode and corner, where the
@@ -735,6 +737,8 @@ Folder             Content
 ``signoff/``       Sign-off configurations and the specification's limits
 ``doc/``           Specification, interface specification, design review
 ``runs/``          Run table and records of the runs that decided something
+``eco/``           Design revision 2: the patch of the sources and the
+                   table of the metal-only change
 =================  ======================================================
 
 The make targets are ``platform``, ``synth-part``, ``synth-top``,
@@ -743,5 +747,9 @@ The make targets are ``platform``, ``synth-part``, ``synth-top``,
 ``route-top``, ``image-final-top``, ``check-floorplan``, ``flat-timing``,
 ``clock-insertion``, ``hold-area``, ``channels``, ``ir-sum``, ``scan-sim``,
 ``reset-sim``, ``views``, ``views-check``, ``cell-usage``, ``rate``, ``ci``
-and ``signoff``. ``scripts/antenna_strict.sh`` runs a stricter copy of the
-kit's antenna deck on a merged GDS.
+and ``signoff``. Design revision 2 adds ``eco-src``, ``synth-eco``,
+``route-eco`` (``eco-change``, ``eco-antenna``, ``eco-gds``),
+``spare-list``, ``antenna-strict-eco`` and a ``-eco`` variant of each own
+check on the final layout (for example ``flat-timing-eco``).
+``scripts/antenna_strict.sh`` runs a stricter copy of the kit's antenna
+deck on a merged GDS.
