@@ -47,3 +47,12 @@ antenna-strict-eco: $(if $(filter build/eco/final,$(ECO_FINAL)),route-eco)
 	echo "$$output"; \
 	grep -q "^antenna-strict: 0 items" <<< "$$output" || { echo "antenna-strict-eco: FAIL"; exit 1; }; \
 	echo "antenna-strict-eco: PASS"
+
+# picture of the changed top with the spares taken marked
+.PHONY: image-eco
+image-eco: $(if $(filter build/eco/final,$(ECO_FINAL)),route-eco)
+	ORFS_PLATFORM=$(TOP_ROUTE_PLATFORM) DEF=$(ECO_ROUTE_DIR)/2_antenna.def SPARE_USE=$(ECO_CHANGE) \
+	  PNG=$(ECO_FINAL)/mps_top_eco_spares.png \
+	  LEFS="$(addprefix $(TOP_ROUTE_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_2P_512x32_c2_bm_bist.lef) $(TOP_PART_VIEWS)/mps_part.lef" \
+	  klayout -zz -r scripts/eco_image.py
+	@echo "image-eco: $(ECO_FINAL)/mps_top_eco_spares.png"
