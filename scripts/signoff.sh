@@ -86,8 +86,12 @@ own=$!
 # the sign-off command, every check; the top's levels and LVS checks read
 # the partition's finished run, so the partition goes first
 step signoff-part signoff run signoff/mps_part.toml --out "$out/mps_part" -j "$jobs" "${flags[@]}"
-step signoff-top signoff run signoff/mps_top.toml --out "$out/mps_top" -j "$jobs" "${flags[@]}"
+
+# Both tops read only the partition's run, so they run side by side.
+step signoff-top signoff run signoff/mps_top.toml --out "$out/mps_top" -j "$jobs" "${flags[@]}" &
+top=$!
 step signoff-eco signoff run signoff/mps_top_eco.toml --out "$out/mps_top_eco" -j "$jobs" "${flags[@]}"
+wait "$top"
 wait "$own"
 
 # checks that read the sign-off reports
