@@ -575,7 +575,41 @@ nets all over the top. Without the rule it finds none, and it moves only a
 few neighbours of the new wires. The three clock leaves that gain a flop are
 routed with the default spacing. Antenna ratios that the new wires break are
 repaired by routing those nets again with jumpers to a higher layer, since
-no diode can be added.
+no diode can be added. In release 1.3 no net needed that.
+
+Sign-off's ``frozen`` check on the changed top (run 032) finds no cell
+added, removed, moved or resized, and counts 284 nets rerouted: the 34
+whose pins changed, the 19 new ones, 3 neighbours that the router moved and
+228 clock nets whose shapes are the same but whose DEF taper marks changed.
+
+Figures of the changed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These come from run 032. Every figure of release 1.2 holds.
+
+===============================  ======================  ======================
+Figure                           Release 1.2 (run 029)   Release 1.3 (run 032)
+===============================  ======================  ======================
+Setup, top with partition views  +0.278 ns               +0.278 ns
+Hold, top with partition views   +0.083 ns               +0.083 ns
+Flat setup (slow) and hold       +0.278 and +0.066 ns    +0.278 and +0.066 ns
+(fast)
+Flat spread, slow, typical,      0.410, 0.274, 0.210 ns  0.408, 0.273, 0.210 ns
+fast
+Worst clock-pin slew             93.3 ps                 93.3 ps
+Power on the workload            118.07 mW               118.10 mW
+IR drop summed, VDD and VSS      0.175% and 0.166%       0.175% and 0.166%
+Rate and latency                 3746, 13                3746, 13 (PAIR_LAST
+                                                         clear and set)
+Strict antenna deck, merged top  no item                 no item
+===============================  ======================  ======================
+
+The flat spread narrowed by 2 ps because the earliest register of the
+spine, ``u_xbar/head_part[9]``, now reads 3.056 ns, 2 ps later than in
+release 1.2. Its leaf is not one that the change touched. The three
+leaves that gained a flop share trunk buffers with much of the register
+tree, and their small added load is the likely cause. This was not traced
+further.
 
 Verification
 ------------
@@ -668,6 +702,10 @@ Release  Commit       Runs      Change
                                 (see Spare cells), wider repair margins, and each
                                 level's clock balanced again on the extracted
                                 wires (see Clock).
+1.3      candidate    032, 033  Design revision 2 made on release 1.2's routed
+                                top with 17 spare cells and metal only (see
+                                Design revision 2). The partitions are release
+                                1.2's.
 =======  ===========  ========  ==================================================
 
 In release 1.2 repair aims at 0.2 ns of setup and 0.03 ns of hold on routed
@@ -718,8 +756,13 @@ asynchronous group first. Its first path, the core reset's recovery path
 to ``u_xbar/slot_select[11]`` (+3.219 ns), is therefore not the worst one.
 The worst is in group ``clk`` (see Clock).
 
-Release 1.3, a metal-only change, is in progress. Until it passes sign-off,
-release 1.2 stays the signed-off state. The README lists the open items,
+Release 1.3 was built from a clean clone of ``1517129`` with an empty build
+folder in one run of ``SIGNOFF_RECORD=1 make signoff`` (run 032), which
+recorded sign-off's figures of all three configurations and gave
+``SIGNOFF PASS`` for ``mps_part``, ``mps_top`` and ``mps_top_eco`` with
+every own check passing. Its release run (run 033) is
+``SIGNOFF_RELEASE=1 make signoff`` at the release commit on that build.
+Until it passes, release 1.2 stays the signed-off state. The README lists the open items,
 each with the section here or the run that holds its detail.
 
 Repository

@@ -33,3 +33,20 @@ mps_top,setup_slack_ns,0.278041
 mps_top,synth_cells,23052
 mps_top,timed_endpoints,24394
 mps_top,wire_length_um,3.16447e+06
+mps_top_eco,bench_cycles,73208
+mps_top_eco,bench_drain_cycles,2104
+mps_top_eco,bench_sustained_events_per_kcycle,3746
+mps_top_eco,bench_traffic_full_ns,492717
+mps_top_eco,cell_area_um2,505013
+mps_top_eco,core_area_um2,8.03535e+06
+mps_top_eco,die_area_um2,8.28173e+06
+mps_top_eco,excepted_endpoints,26
+mps_top_eco,exceptions,11
+mps_top_eco,hold_slack_ns,0.083152
+mps_top_eco,max_delays_ns,4
+mps_top_eco,period_ns,8.51
+mps_top_eco,power_mw,118.098
+mps_top_eco,setup_slack_ns,0.278035
+mps_top_eco,synth_cells,23309
+mps_top_eco,timed_endpoints,24412
+mps_top_eco,wire_length_um,3.16912e+06
