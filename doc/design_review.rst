@@ -302,7 +302,7 @@ timing or sign-off (E1 to E6).
        configuration, ``signoff/mps_top_eco.toml``.
      - ``make signoff`` from a clean clone gives ``SIGNOFF PASS`` for
        ``mps_part``, ``mps_top`` and ``mps_top_eco``, with the own checks on
-       the changed layout too (release 1.3 run).
+       the changed layout too (runs 032 and 033).
    * - E2
      - With ``PAIR_LAST`` in CTRL, a driver that reads CTRL with ALT_EN set
        and writes it back with the new bit also writes PHASE at A0 + 4. A

@@ -702,7 +702,7 @@ Release  Commit       Runs      Change
                                 (see Spare cells), wider repair margins, and each
                                 level's clock balanced again on the extracted
                                 wires (see Clock).
-1.3      candidate    032, 033  Design revision 2 made on release 1.2's routed
+1.3      ``8b97e10``  032, 033  Design revision 2 made on release 1.2's routed
                                 top with 17 spare cells and metal only (see
                                 Design revision 2). The partitions are release
                                 1.2's.
@@ -734,8 +734,7 @@ the rate and 14 saves no storage (run 001).
 Sign-off status
 ---------------
 
-Release 1.2 is commit ``fd4700a`` and the signed-off state of the block.
-Both levels were built from a clean clone of ``19da027`` with an empty build
+Release 1.2 is commit ``fd4700a``. Both levels were built from a clean clone of ``19da027`` with an empty build
 folder in one run (run 029), and sign-off's figures were recorded from that
 build. ``SIGNOFF_RELEASE=1 make signoff`` at ``fd4700a`` (run 030), with no
 layout stage run again, gave ``SIGNOFF PASS`` with the release bars at both
@@ -756,13 +755,15 @@ asynchronous group first. Its first path, the core reset's recovery path
 to ``u_xbar/slot_select[11]`` (+3.219 ns), is therefore not the worst one.
 The worst is in group ``clk`` (see Clock).
 
-Release 1.3 was built from a clean clone of ``1517129`` with an empty build
-folder in one run of ``SIGNOFF_RECORD=1 make signoff`` (run 032), which
-recorded sign-off's figures of all three configurations and gave
-``SIGNOFF PASS`` for ``mps_part``, ``mps_top`` and ``mps_top_eco`` with
-every own check passing. Its release run (run 033) is
-``SIGNOFF_RELEASE=1 make signoff`` at the release commit on that build.
-Until it passes, release 1.2 stays the signed-off state. The README lists the open items,
+Release 1.3 is commit ``8b97e10`` and the signed-off state of the block.
+It was built from a clean clone of ``1517129`` with an empty build folder
+in one run of ``SIGNOFF_RECORD=1 make signoff`` (run 032), which recorded
+sign-off's figures of all three configurations. ``SIGNOFF_RELEASE=1 make
+signoff`` at ``8b97e10`` on that build (run 033), with no layout stage run
+again, gave ``SIGNOFF PASS`` with the release bars for ``mps_part`` (30
+checks), ``mps_top`` (31) and ``mps_top_eco`` (32, ``frozen`` among them),
+and all 31 own steps passed, the strict antenna deck on the changed merged
+GDS among them. The README lists the open items,
 each with the section here or the run that holds its detail.
 
 Repository

@@ -37,3 +37,4 @@ run,what,stage,wns_ns,tns_ns,hold,overflow,drc,area
 030,"release 1.2 (fd4700a): SIGNOFF_RELEASE=1 make signoff on run 029's build, SIGNOFF PASS at both levels with the release bars, 17 of 17 own steps, 118.07 mW",GDS,+0.278,0,+0.066 (flat),0,0,"part 22,631 cells, top 32,956 cells"
 031,"design revision 2 as a metal-only change on run 029's routed top, three tries: equivalence fixed for invalid FSM states, register nets named as the RTL, the clock nets' non-default rule lifted while routing (372 to 56 nets with new wires); sign-off 31 of 32, record not yet taken",GDS,+0.278 (flat),0,+0.066 (flat),0,0,"top 32,956 cells, 17 spares taken"
 032,"release 1.3 build: clean clone of 1517129, SIGNOFF_RECORD=1 make signoff in one run (10,319 s): SIGNOFF PASS recorded for mps_part, mps_top and mps_top_eco, 31 of 31 own steps; the changed top equals run 031's third try",GDS,+0.278,0,+0.066 (flat),0,0,"top 32,956 cells, 0 added, 17 spares taken, 284 nets rerouted"
+033,"release 1.3 (8b97e10): SIGNOFF_RELEASE=1 make signoff on run 032's build, SIGNOFF PASS for mps_part, mps_top and mps_top_eco with the release bars, 31 of 31 own steps, 118.10 mW",GDS,+0.278,0,+0.066 (flat),0,0,"top 32,956 cells, 0 added, 17 spares taken"
