@@ -734,8 +734,9 @@ the rate and 14 saves no storage (run 001).
 Sign-off status
 ---------------
 
-Release 1.2 is commit ``fd4700a``. Both levels were built from a clean clone of ``19da027`` with an empty build
-folder in one run (run 029), and sign-off's figures were recorded from that
+Release 1.2 is commit ``fd4700a``. Both levels were built from a clean
+clone of ``19da027`` with an empty build folder in one run (run 029), and
+sign-off's figures were recorded from that
 build. ``SIGNOFF_RELEASE=1 make signoff`` at ``fd4700a`` (run 030), with no
 layout stage run again, gave ``SIGNOFF PASS`` with the release bars at both
 levels, 30 checks at the partition and 31 at the top, DRC and LVS of the
@@ -763,8 +764,8 @@ signoff`` at ``8b97e10`` on that build (run 033), with no layout stage run
 again, gave ``SIGNOFF PASS`` with the release bars for ``mps_part`` (30
 checks), ``mps_top`` (31) and ``mps_top_eco`` (32, ``frozen`` among them),
 and all 31 own steps passed, the strict antenna deck on the changed merged
-GDS among them. The README lists the open items,
-each with the section here or the run that holds its detail.
+GDS among them. The README lists the open items, each with the section
+here or the run that holds its detail.
 
 Repository
 ----------
