@@ -1,3 +1,153 @@
+diff --git a/model/mps_model.sv b/model/mps_model.sv
+index 4e7e7c4..b182501 100644
+--- a/model/mps_model.sv
++++ b/model/mps_model.sv
+@@ -6,9 +6,10 @@ package mps_model;
+   localparam int MACRO_PIXELS = 64;
+   localparam int BINS = 128;
+   localparam int BEATS = 2048;
++  localparam int PACKET_BEATS = 64;
+   localparam int COUNT_MAX = 65535;
+ 
+-  localparam logic [31:0] ID_VALUE = 32'h4d50_5301;
++  localparam logic [31:0] ID_VALUE = 32'h4d50_5302;
+   localparam logic [31:0] GROUP_RESET = 32'h05ff_f000;
+   localparam logic [31:0] DRAIN_DELAY_RESET = 32'h0000_0010;
+ 
+@@ -132,6 +133,7 @@ package mps_model;
+     longint last_event_cycle;
+     int drain_delay;
+     longint first_beat_due;
++    bit pair_last;
+ 
+     function new();
+       foreach (counts[m, b]) counts[m][b] = 0;
+@@ -141,6 +143,7 @@ package mps_model;
+       last_event_cycle = 0;
+       drain_delay = 0;
+       first_beat_due = -1;
++      pair_last = 0;
+     endfunction
+ 
+     function logic [63:0] beat_data(int beat);
+@@ -157,6 +160,12 @@ package mps_model;
+     function logic [15:0] beat_user();
+       return {15'(frame_number), phase};
+     endfunction
++
++    // With PAIR_LAST in force at the drain start every 64th beat closes a packet
++    function bit beat_last(int beat);
++      if (beat == BEATS - 1) return 1;
++      return pair_last && beat % PACKET_BEATS == PACKET_BEATS - 1;
++    endfunction
+   endclass
+ 
+   class histogram_model;
+@@ -168,6 +177,7 @@ package mps_model;
+     bit alt_enable;
+     bit phase;
+     logic [15:0] drain_delay;
++    bit pair_last;
+     int frame_number;
+ 
+     // counting state
+@@ -194,6 +204,7 @@ package mps_model;
+       alt_enable = 0;
+       phase = 0;
+       drain_delay = DRAIN_DELAY_RESET[15:0];
++      pair_last = DRAIN_DELAY_RESET[16];
+       frame_number = 0;
+       clear_counts();
+       marker_active = 0;
+@@ -297,6 +308,7 @@ package mps_model;
+         phase = data[1];
+       end else if (word_address == ADDR_DRAIN_DELAY) begin
+         drain_delay = data[15:0];
++        pair_last = data[16];
+       end else if (word_address >= 16'h1000 && word_address < 16'h1100) begin
+         group[(word_address - 16'h1000) >> 2] = {5'b0, data[26:0]};
+       end else if (word_address >= 16'h4000) begin
+@@ -320,7 +332,7 @@ package mps_model;
+       end else if (word_address == ADDR_STATUS) begin
+         known = 0;
+       end else if (word_address == ADDR_DRAIN_DELAY) begin
+-        data = {16'b0, drain_delay};
++        data = {15'b0, pair_last, drain_delay};
+       end else if (word_address == ADDR_FRAME) begin
+         data = {17'b0, 15'(frame_number)};
+       end else if (word_address >= 16'h1000 && word_address < 16'h1100) begin
+diff --git a/rtl/mps_axil.sv b/rtl/mps_axil.sv
+index b1ee160..f100842 100644
+--- a/rtl/mps_axil.sv
++++ b/rtl/mps_axil.sv
+@@ -7,7 +7,6 @@
+ module mps_axil (
+   input  logic        axil_clk,
+   input  logic        axil_reset_n,
+-  input  logic        ready_reset_n,
+ 
+   input  logic [15:0] s_axil_awaddr,
+   input  logic        s_axil_awvalid,
+@@ -111,21 +110,15 @@ module mps_axil (
+   assign open_next = idle_next && !core_blocked;
+ 
+   // handshake and access state
+-  // A core reset clears the address ready flops at once. A beat that meets
+-  // it on the same edge is caught by core_ready, which has fallen before the
+-  // next axil_clk edge, so that access is refused and never reaches mps_regs.
+-  always_ff @(posedge axil_clk or negedge ready_reset_n) begin
+-    if (!ready_reset_n) begin
+-      s_axil_awready <= 1'b0;
+-      s_axil_arready <= 1'b0;
+-    end else begin
+-      s_axil_awready <= !aw_taken_next && !core_blocked && (w_taken_next || idle_next);
+-      s_axil_arready <= !ar_taken_next && open_next;
+-    end
+-  end
+-
++  // Only the AXI4-Lite reset clears these flops, so every AXI4-Lite output
++  // changes at axil_clk edges alone, and a core reset closes the port at
++  // the first axil_clk edge after core_ready falls. A beat taken before
++  // that edge is refused at the next one, since core_ready has fallen by
++  // then, and is answered with SLVERR without reaching mps_regs.
+   always_ff @(posedge axil_clk or negedge axil_reset_n) begin
+     if (!axil_reset_n) begin
++      s_axil_awready <= 1'b0;
++      s_axil_arready <= 1'b0;
+       s_axil_wready <= 1'b0;
+       s_axil_bvalid <= 1'b0;
+       s_axil_rvalid <= 1'b0;
+@@ -137,6 +130,8 @@ module mps_axil (
+       ar_taken <= 1'b0;
+       strobe_ok <= 1'b0;
+     end else begin
++      s_axil_awready <= !aw_taken_next && !core_blocked && (w_taken_next || idle_next);
++      s_axil_arready <= !ar_taken_next && open_next;
+       // A write whose address is in keeps taking its data, even under a
+       // core reset, so that it can be answered.
+       s_axil_wready <= !w_taken_next && (aw_taken_next || open_next);
+diff --git a/rtl/mps_clock_reset.sv b/rtl/mps_clock_reset.sv
+index 8f95440..d186812 100644
+--- a/rtl/mps_clock_reset.sv
++++ b/rtl/mps_clock_reset.sv
+@@ -12,7 +12,6 @@ module mps_clock_reset (
+   output logic axil_phase,
+   output logic core_reset_n,
+   output logic axil_reset_n,
+-  output logic ready_reset_n,
+   output logic core_reset_seen,
+   output logic core_reset_flush,
+   output logic axil_reset_seen,
+@@ -43,9 +42,6 @@ module mps_clock_reset (
+   assign core_reset_n = test_mode ? rst_n : core_reset_sync_n;
+   assign axil_reset_n = test_mode ? axil_rst_n : axil_reset_sync_n;
+ 
+-  // AWREADY and ARREADY must fall at once in either reset
+-  assign ready_reset_n = core_reset_n & axil_reset_n;
+-
+   // reset seen on clk
+   // These synchronizers have no reset of their own, so each level rises
+   // at a clk edge and never in the middle of a cycle.
 diff --git a/rtl/mps_drain.sv b/rtl/mps_drain.sv
 index b418afd..093de6a 100644
 --- a/rtl/mps_drain.sv
@@ -126,10 +276,18 @@ index 46fcc6c..0945705 100644
        default: local_data = '0;
      endcase
 diff --git a/rtl/mps_top.sv b/rtl/mps_top.sv
-index 1042f28..181fafb 100644
+index 1042f28..7d7d412 100644
 --- a/rtl/mps_top.sv
 +++ b/rtl/mps_top.sv
-@@ -98,6 +98,7 @@ module mps_top (
+@@ -45,7 +45,6 @@ module mps_top (
+   logic axil_clk;
+   logic core_reset_n;
+   logic axil_reset_n;
+-  logic ready_reset_n;
+   logic core_reset_seen;
+   logic core_reset_flush;
+   logic axil_reset_seen;
+@@ -98,6 +97,7 @@ module mps_top (
    logic [31:0] answer_data;
    logic core_ready;
    logic [15:0] drain_delay;
@@ -137,7 +295,15 @@ index 1042f28..181fafb 100644
    logic alt_enable;
    logic phase_write;
    logic phase_value;
-@@ -164,6 +165,7 @@ module mps_top (
+@@ -117,7 +117,6 @@ module mps_top (
+     .axil_phase(axil_phase),
+     .core_reset_n(core_reset_n),
+     .axil_reset_n(axil_reset_n),
+-    .ready_reset_n(ready_reset_n),
+     .core_reset_seen(core_reset_seen),
+     .core_reset_flush(core_reset_flush),
+     .axil_reset_seen(axil_reset_seen),
+@@ -164,6 +163,7 @@ module mps_top (
      .test_mode(test_mode),
      .frame_end(frame_end),
      .drain_delay(drain_delay),
@@ -145,7 +311,15 @@ index 1042f28..181fafb 100644
      .alt_enable(alt_enable),
      .phase_write(phase_write),
      .phase_value(phase_value),
-@@ -241,6 +243,7 @@ module mps_top (
+@@ -191,7 +191,6 @@ module mps_top (
+   mps_axil u_axil (
+     .axil_clk(axil_clk),
+     .axil_reset_n(axil_reset_n),
+-    .ready_reset_n(ready_reset_n),
+     .s_axil_awaddr(s_axil_awaddr),
+     .s_axil_awvalid(s_axil_awvalid),
+     .s_axil_awready(s_axil_awready),
+@@ -241,6 +240,7 @@ module mps_top (
      .answer_data(answer_data),
      .core_ready(core_ready),
      .drain_delay(drain_delay),
@@ -153,84 +327,6 @@ index 1042f28..181fafb 100644
      .alt_enable(alt_enable),
      .phase_write(phase_write),
      .phase_value(phase_value),
-diff --git a/model/mps_model.sv b/model/mps_model.sv
-index 4e7e7c4..b182501 100644
---- a/model/mps_model.sv
-+++ b/model/mps_model.sv
-@@ -6,9 +6,10 @@ package mps_model;
-   localparam int MACRO_PIXELS = 64;
-   localparam int BINS = 128;
-   localparam int BEATS = 2048;
-+  localparam int PACKET_BEATS = 64;
-   localparam int COUNT_MAX = 65535;
- 
--  localparam logic [31:0] ID_VALUE = 32'h4d50_5301;
-+  localparam logic [31:0] ID_VALUE = 32'h4d50_5302;
-   localparam logic [31:0] GROUP_RESET = 32'h05ff_f000;
-   localparam logic [31:0] DRAIN_DELAY_RESET = 32'h0000_0010;
- 
-@@ -132,6 +133,7 @@ package mps_model;
-     longint last_event_cycle;
-     int drain_delay;
-     longint first_beat_due;
-+    bit pair_last;
- 
-     function new();
-       foreach (counts[m, b]) counts[m][b] = 0;
-@@ -141,6 +143,7 @@ package mps_model;
-       last_event_cycle = 0;
-       drain_delay = 0;
-       first_beat_due = -1;
-+      pair_last = 0;
-     endfunction
- 
-     function logic [63:0] beat_data(int beat);
-@@ -157,6 +160,12 @@ package mps_model;
-     function logic [15:0] beat_user();
-       return {15'(frame_number), phase};
-     endfunction
-+
-+    // With PAIR_LAST in force at the drain start every 64th beat closes a packet
-+    function bit beat_last(int beat);
-+      if (beat == BEATS - 1) return 1;
-+      return pair_last && beat % PACKET_BEATS == PACKET_BEATS - 1;
-+    endfunction
-   endclass
- 
-   class histogram_model;
-@@ -168,6 +177,7 @@ package mps_model;
-     bit alt_enable;
-     bit phase;
-     logic [15:0] drain_delay;
-+    bit pair_last;
-     int frame_number;
- 
-     // counting state
-@@ -194,6 +204,7 @@ package mps_model;
-       alt_enable = 0;
-       phase = 0;
-       drain_delay = DRAIN_DELAY_RESET[15:0];
-+      pair_last = DRAIN_DELAY_RESET[16];
-       frame_number = 0;
-       clear_counts();
-       marker_active = 0;
-@@ -297,6 +308,7 @@ package mps_model;
-         phase = data[1];
-       end else if (word_address == ADDR_DRAIN_DELAY) begin
-         drain_delay = data[15:0];
-+        pair_last = data[16];
-       end else if (word_address >= 16'h1000 && word_address < 16'h1100) begin
-         group[(word_address - 16'h1000) >> 2] = {5'b0, data[26:0]};
-       end else if (word_address >= 16'h4000) begin
-@@ -320,7 +332,7 @@ package mps_model;
-       end else if (word_address == ADDR_STATUS) begin
-         known = 0;
-       end else if (word_address == ADDR_DRAIN_DELAY) begin
--        data = {16'b0, drain_delay};
-+        data = {15'b0, pair_last, drain_delay};
-       end else if (word_address == ADDR_FRAME) begin
-         data = {17'b0, 15'(frame_number)};
-       end else if (word_address >= 16'h1000 && word_address < 16'h1100) begin
 diff --git a/tb/mps_tb.sv b/tb/mps_tb.sv
 index e6226e5..e12f959 100644
 --- a/tb/mps_tb.sv
