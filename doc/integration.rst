@@ -266,7 +266,8 @@ Reset             Minimum length        Alone                                  F
                                         frame sequencer, CTRL, STATUS,         (512 cycles after release,
                                         DRAIN_DELAY, FRAME and every GROUP     STATUS.CLEARING). Until then
                                         register. Maps are kept. An access in  AWREADY and ARREADY stay low and
-                                        flight is answered with SLVERR.        ``lane_ready`` stays low.
+                                        flight ends as the interface           ``lane_ready`` stays low.
+                                        specification gives.
 ``axil_rst_n``    4 ``axil_clk``        Ends the AXI4-Lite transfers in        The master may offer an access from
                   cycles (8 ``clk``)    flight. No configuration, count or     the first ``axil_clk`` edge.
                                         drain changes.                         AWREADY and ARREADY rise once the
@@ -481,26 +482,26 @@ stay those of release 1.2.
 The checkout keeps release 1.2's sources, so ``make`` still builds release
 1.2. Revision 2 lives beside it:
 
-==========================  ==================================================
-File or target              Content
-==========================  ==================================================
-``eco/revision2.patch``     The RTL, model and bench edits. ``make eco-src``
-                            applies them to a copy in ``build/eco/src``, and
-                            ``make synth-eco`` synthesizes the copy as the
-                            reference netlist for equivalence. The copy is
-                            never placed.
-``eco/revision2.tcl``       The change as three tables: each spare and the
-                            function it takes, each spare pin joined to a
-                            net, and each existing pin moved to a new net,
-                            with the revision 2 logic beside each group.
-``make route-eco``          The change stage on ``build/top/final``
-                            (``flow/eco/1_change.tcl``), metal-only antenna
-                            repair (``flow/eco/2_antenna.tcl``), then the
-                            top's GDS stage into ``build/eco/final``.
+============================  ==================================================
+File or target                Content
+============================  ==================================================
+``eco/revision2.patch``       The RTL, model and bench edits. ``make eco-src``
+                              applies them to a copy in ``build/eco/src``, and
+                              ``make synth-eco`` synthesizes the copy as the
+                              reference netlist for equivalence. The copy is
+                              never placed.
+``eco/revision2.tcl``         The change as three tables: each spare and the
+                              function it takes, each spare pin joined to a
+                              net, and each existing pin moved to a new net,
+                              with the revision 2 logic beside each group.
+``make route-eco``            The change stage on ``build/top/final``
+                              (``flow/eco/1_change.tcl``), metal-only antenna
+                              repair (``flow/eco/2_antenna.tcl``), then the
+                              top's GDS stage into ``build/eco/final``.
 ``signoff/mps_top_eco.toml``  Sign-off of the changed top: the same limits,
-                            a ``[frozen]`` table that starts from release
-                            1.2's routed top, and the change's own goals.
-==========================  ==================================================
+                              a ``[frozen]`` table that starts from release
+                              1.2's routed top, and the change's own goals.
+============================  ==================================================
 
 The change stage lists every pin that it cuts and joins, and stops before
 any edit on a cell, pin or net that it does not find, on a clock tap that is
@@ -549,16 +550,16 @@ Every leaf of the register tree near clusters c07 and c08 already had 8
 sinks, so each new flop takes the nearest ungated leaf with room. The
 reset taps are nets of the core reset's tree.
 
-==================  ===================  ===========================  ================
-Register            Spare                Clock leaf (sinks before)    Reset net (loads)
-==================  ===================  ===========================  ================
-``pair_last``       ``spare_c07_flop0``  ``clknet_leaf_125_clk_regs``  ``net2992`` (4)
+==================  ===================  =============================  =================
+Register            Spare                Clock leaf (sinks before)      Reset net (loads)
+==================  ===================  =============================  =================
+``pair_last``       ``spare_c07_flop0``  ``clknet_leaf_125_clk_regs``   ``net2992`` (4)
                                          (6), 180 um away
-``pair_drain``      ``spare_c08_flop0``  ``clknet_leaf_112_clk_regs``  ``net2999`` (4)
+``pair_drain``      ``spare_c08_flop0``  ``clknet_leaf_112_clk_regs``   ``net2999`` (4)
                                          (6), 130 um away
-``pair_beat``       ``spare_c28_flop0``  ``clknet_leaf_74_clk_regs``   ``u_drain/net3039``
-                                         (7), 44 um away               (4)
-==================  ===================  ===========================  ================
+``pair_beat``       ``spare_c28_flop0``  ``clknet_leaf_74_clk_regs``    ``u_drain/net3039``
+                                         (7), 44 um away                (4)
+==================  ===================  =============================  =================
 
 The three flops' scan pins stay tied low, so they are on no chain, and the
 scan simulation counts them among the spare flops on no chain.
@@ -643,12 +644,13 @@ layouts it takes about an hour, so CI leaves it out.
 The bench does not check everything exactly:
 
 * A lane alone at full rate takes 5 events in 6 cycles (``lane_ready`` low
-  one cycle in six), because a lookup behind another needs a credit on both
-  streams. The requirement is on the aggregate rate, which is met.
+  one cycle in six), because of the request credits (interface
+  specification, Event timing). The requirement is on the aggregate rate,
+  which is met.
 * The rise of ``lane_ready`` outside the full-rate pattern has no exact
-  check, since the specification gives no edge for a stream credit that
-  comes back after a waiting grant. Nor do the partition's ports driven
-  alone.
+  check, although the interface specification (Event timing) gives the edge
+  at which a request credit serves again after a waiting grant. Nor do the
+  partition's ports driven alone.
 * A drain start that waits for the block to empty is checked against its
   lower bound only.
 * Merge and map-hold timing is checked on single events without other

@@ -51,6 +51,9 @@ Timing is counted in ``clk`` edges. E0 is the edge at which an event is
 transferred on its lane, A0 the edge at which an AXI4-Lite access has its
 last beat taken (the later of AW and W for a write, AR for a read), and M the
 edge at which ``lane_frame_end`` is taken. E0 + n is the n-th edge after E0.
+An access starts at the later of A0 and the edge at which the answer before
+it was taken, because a read held behind a write reaches the core side only
+once the write's answer has been taken.
 An output that changes at an edge holds its new value in the cycle after it.
 After a reset pin rises, edge 1 is the first ``clk`` edge after the rise.
 
@@ -142,16 +145,17 @@ Register access
 The AXI4-Lite slave takes one access at a time. A write needs both its
 address and its data beat, which may come in either order or together, and
 is answered on B. A read is answered on R. Every register and table word is
-32 bits and is written whole. A write whose ``s_axil_wstrb`` is not ``4'hf``
-changes nothing and is answered with SLVERR. An access to an address that the
-map below does not name is answered with SLVERR, with read data 0. Writes to
-read-only registers are ignored and answered with OKAY. The two low address
-bits are ignored. A write and a read that are offered at the same edge are
-both taken, and the write is carried out and answered first. A read that is
-taken ahead of both beats of a write is carried out and answered first, so it
-returns the word from before the write. The write's beats are then taken at
-the first ``axil_clk`` edge after the read's answer is taken, as the ready
-outputs below give. Reserved bits read as 0.
+32 bits and is written whole. An access to an address that the map below
+does not name is answered with SLVERR, with read data 0. Writes to read-only
+registers are ignored and answered with OKAY. A write whose ``s_axil_wstrb``
+is not ``4'hf`` changes nothing and is answered with SLVERR, whatever its
+address. The two low address bits are ignored. A write and a read that are
+offered at the same edge are both taken, and the write is carried out and
+answered first. A read that is taken ahead of both beats of a write is
+carried out and answered first, so it returns the word from before the
+write. The write's beats are then taken at the first ``axil_clk`` edge after
+the read's answer is taken, as the ready outputs below give. Reserved bits
+read as 0.
 
 The slave holds a beat from the edge at which it is taken until the edge at
 which its access is answered. It is idle when it holds no beat, carries out
@@ -169,18 +173,21 @@ Output              High after an ``axil_clk`` edge when
 ==================  ===============================================================
 
 The core side is open except around a reset (see "Resets"). BVALID or RVALID
-rises ``n`` ``axil_clk`` cycles after the later of the access's last beat
-(A0) and the edge at which the answer before it was taken, and stays high
-until it is taken:
+rises ``n`` ``axil_clk`` cycles after the access's start (see "Clocks and
+conventions") and stays high until it is taken:
 
-=========================================  ===
-Access                                     n
-=========================================  ===
-ID to FRAME, and unmapped addresses        3
-GROUP read or write, MAP write             4
-MAP read                                   5
-Write with ``s_axil_wstrb`` not ``4'hf``   1
-=========================================  ===
+===============================================================  ===
+Access                                                           n
+===============================================================  ===
+ID to FRAME, and unmapped addresses                              3
+GROUP read or write, MAP write                                   4
+MAP read                                                         5
+Write with ``s_axil_wstrb`` not ``4'hf``, whatever its address   1
+===============================================================  ===
+
+A read of ID to FRAME returns the register as it is after the second ``clk``
+edge from the access's start. This matters for the registers that change by
+themselves (STATUS, FRAME and CTRL.PHASE).
 
 A write takes effect at a fixed edge after its last beat:
 
@@ -226,15 +233,20 @@ STATUS
 ======  ============  ============================================================
 Bits    Field         Function
 ======  ============  ============================================================
-0       CLEARING      The banks are being cleared after a core reset. An access
+0       CLEARING      The banks are being cleared after a core reset. A read
                       offered in the clearing waits until the core side opens,
                       which is after the clearing has ended, so a read on
                       AXI4-Lite always returns 0 here.
-1       DRAINING      A drain is running.
-2       FRAME_END     A marker has been taken and its drain has not ended.
-3       MARKER_HELD   A second marker is held for the next drain.
-8       DRAIN_WAITED  Sticky, write 1 to clear. A drain started later than
-                      DRAIN_DELAY.DELAY because the block was not yet empty.
+1       DRAINING      A drain is running. Set at its start S (see "Drain
+                      start") and cleared at its end T (see "Drain").
+2       FRAME_END     A marker has been taken and its drain has not ended. Set
+                      at M + 1 and cleared at the T of that marker's drain
+                      unless another marker is pending.
+3       MARKER_HELD   A second marker is held for the next drain. Set at the
+                      edge after the held marker is taken and cleared at T,
+                      unless a marker taken at T - 1 takes its place.
+8       DRAIN_WAITED  Sticky, write 1 to clear. The block was not empty when a
+                      drain's delay ran out (see "Frame end").
 9       OVERRUN       Sticky, write 1 to clear. A marker arrived while one was
                       already held, and was dropped.
 ======  ============  ============================================================
@@ -332,15 +344,16 @@ the event's lookup (E3 when the lookup does not wait). ``lane_ready`` is set
 at each edge from the credits left after that edge, so it falls only at an
 edge at which the lane took its last credit. Each request stream has 4
 credits, the depth of its spine buffer. A request that leaves the lookup
-register at edge X gives its credit back for a request leaving at X + 4 when
-its grant does not wait, and a lookup right behind another needs a credit
-left on both streams of its lane. A lane that offers an event in every cycle
-therefore fills its FIFO even when nothing else uses its pools and banks.
-From then on it takes five events in every six cycles, and ``lane_ready`` is
-low in one cycle of every six. Such a lane never has more than one credit
-once ``lane_ready`` has first fallen, and its requests never wait in the
-lookup register, because a stream cannot send more than four requests in
-four edges. So ``lane_ready`` is high after edge ``s`` exactly when a lookup
+register at edge X is granted at X + 2 at the earliest, and its credit serves
+again a request that leaves two edges after its grant (X + 4 when the grant
+does not wait). A lookup at edge L that follows one at L - 1 needs, on both
+streams of its lane, a credit free at L that the requests leaving at L do not
+take. A lane that offers an event in every cycle therefore fills its FIFO
+even when nothing else uses its pools and banks. From then on it takes five
+events in every six cycles, and ``lane_ready`` is low in one cycle of every
+six. Such a lane never has more than one credit once ``lane_ready`` has
+first fallen, and its requests never wait in the lookup register, because a
+stream cannot send more than four requests in four edges. So ``lane_ready`` is high after edge ``s`` exactly when a lookup
 was made at ``s - 1``, and the requests of that event leave the lookup
 register at ``s + 1``.
 
@@ -359,8 +372,9 @@ candidate is eligible when all of these hold:
 * its head addresses the pool's partition;
 * fewer than two requests for its bank are ahead of it in its pool;
 * its bank has more credits than the requests for that bank ahead of it in
-  its pool, plus, when the other pool goes first, the other pool's requests
-  for that bank counted up to two.
+  its pool, plus, when the other pool goes first, the heads of the other
+  pool's candidates that address that bank, whether granted or not, counted
+  up to two.
 
 Pool ``l`` goes first when bit 3 of the rotation is ``l``. The rotation is 0
 after a core reset and advances by one at every edge, so a grant at edge
@@ -382,7 +396,14 @@ marker's edge belong to the ending frame. In every cycle after that edge,
 ``lane_ready`` is low until the drain of that frame ends. The drain starts no
 earlier than DRAIN_DELAY.DELAY edges after the marker's edge, and never
 before every lane FIFO, request buffer, bank queue and bank pipeline is empty.
-If the block was not empty when the delay ran out, STATUS.DRAIN_WAITED is set.
+
+The sequencer sees the block empty two edges late. STATUS.DRAIN_WAITED is
+therefore set when the block was still not empty two edges before the delay
+ran out, that is Z > M + DELAY - 2 (Z > M for DELAY below 2), where Z is the
+edge from which the block is empty (see "Drain start"). The delay runs out at
+the first edge at which the DELAY then in force has passed, so a later write
+of DELAY does not change the decision. After a core reset the clearing
+counts as not empty until edge 520 after the rise.
 
 At drain start the frame number advances, and if CTRL.ALT_EN is set the map
 phase toggles. Every event of the ending frame has been looked up by then,
@@ -392,9 +413,10 @@ Drain start
 ~~~~~~~~~~~
 
 The block is empty from the edge after its last count update is written. A
-request that is dropped at binning leaves it three edges after its binning.
-Call the edge from which the block is empty Z. After a marker at edge M, the
-drain starts at the first edge S at which all of these hold:
+request that is dropped at binning leaves it three edges after its binning,
+and an event with no destination leaves the block at E5. Call the edge from
+which the block is empty Z. After a marker at edge M, the drain starts at the
+first edge S at which all of these hold:
 
 * ``S >= M + DELAY`` and ``S >= M + 10``, with DELAY from DRAIN_DELAY;
 * ``S >= Z + 10``, which covers the idle flags' registers and eight idle
@@ -405,7 +427,9 @@ drain starts at the first edge S at which all of these hold:
 was held counts as taken at T - 1, where T is the edge at which the drain
 before it ends (see "Drain"). For example, with DELAY at 0, a single
 event counted at E13 just before its marker starts the drain at E24, and its
-first beat is offered at E30.
+first beat is offered at E30. Without contention every event taken by M is
+counted by M + 14, so a DELAY of 25 or more starts the drain exactly at
+M + DELAY when no drain runs.
 
 Drain
 ~~~~~
@@ -508,14 +532,17 @@ DRAIN_WAITED or OVERRUN event          at that same edge wins. OVERRUN stays set
                                        for a marker dropped at A0 + 1 or later,
                                        and is cleared for one dropped at A0.
                                        DRAIN_WAITED is set at S + 1 of a drain
-                                       that waited, so it stays set for A0 of
+                                       that sets it, so it stays set for A0 of
                                        S - 2 or earlier and is cleared for
                                        S - 1 or later.
 Register access during a drain         Answered as usual. STATUS, FRAME and
                                        CTRL show the running drain.
 Register access during the clearing    Waits with AWREADY and ARREADY low until
-after a core reset                     the core side opens (see "Resets"), and
-                                       is then carried out.
+after a core reset                     the core side opens, and is then carried
+                                       out. A write whose address is already
+                                       held takes its data beat at once and is
+                                       answered with SLVERR without effect
+                                       (see "Resets").
 Write and read offered at one edge     Both are taken. The write is carried out
                                        and answered first, and the read sees the
                                        written word.
@@ -595,11 +622,12 @@ Output                 ``rst_n``                            ``axil_rst_n``
                        marker was taken meanwhile.
 ``m_axis_tvalid``      Low from the fall, until the first   Not affected.
                        beat of a later drain.
-``s_axil_awready``,    Low from the fall. The core side     Low from the fall. The core side
-``s_axil_arready``     closes at edge a and opens again at  closes meanwhile and opens again
-                       edge 530 after the rise, so they     for the fourth ``axil_clk`` edge
-                       rise at the first ``axil_clk`` edge  after the rise, at which they rise
-                       after edge 530 if the slave is       if the slave is idle.
+``s_axil_awready``,    Low from the first ``axil_clk``      Low from the fall. The core side
+``s_axil_arready``     edge after edge a. The core side     closes meanwhile and opens again
+                       closes at edge a and opens again at  for the fourth ``axil_clk`` edge
+                       edge 530 after the rise, so they     after the rise, at which they rise
+                       rise at the first ``axil_clk`` edge  if the slave is idle.
+                       after edge 530 if the slave is
                        idle, else as the rules of
                        "Register access" give.
 ``s_axil_wready``      Follows the rules of "Register       Low from the fall. Rises with
@@ -608,22 +636,24 @@ Output                 ``rst_n``                            ``axil_rst_n``
                        at the first ``axil_clk`` edge
                        after edge a.
 ``s_axil_bvalid``,     Not cleared. An access in flight is  Low from the fall. Any answer not
-``s_axil_rvalid``      answered as in the table below.      yet taken is lost.
+``s_axil_rvalid``      answered as given below.             yet taken is lost.
 =====================  ===================================  ===================================
 
-An access whose last beat (A0) came before the reset is met by it in a known
-cycle. With k the number of edges from A0 to the edge after which the pin
-falls, the outcome is:
+An access that started before the reset is met by it in a known cycle. With
+k the number of edges from the access's start (see "Clocks and conventions")
+to the edge after which the pin falls, the outcome is:
 
 =====================  ============================================================
-Reset                  Outcome of an access taken before the reset
+Reset                  Outcome of an access started before the reset
 =====================  ============================================================
 ``rst_n``              Answered OKAY if the core side had raised its answer, that
                        is for k of at least 4 (ID to FRAME and unmapped
                        addresses), 7 (GROUP accesses, MAP writes) or 9 (MAP
-                       reads), and otherwise with SLVERR and read data 0. A MAP
-                       write is carried out for k of 5 or more. GROUP and the
-                       control registers are reset in any case.
+                       reads), and otherwise with SLVERR and read data 0,
+                       raised at the first ``axil_clk`` edge after both edge a
+                       and the start. A MAP write is carried out for k of 5 or
+                       more. GROUP and the control registers are reset in any
+                       case.
 ``axil_rst_n``         A write is carried out for k of 2 or more, a read has no
                        effect. The answer is lost unless it was taken before
                        the fall.
@@ -632,9 +662,14 @@ Both                   A MAP write is carried out only when both rules carry it
                        fall of ``axil_rst_n``.
 =====================  ============================================================
 
-An access whose beats are not all taken when ``rst_n`` falls waits with
-AWREADY and ARREADY low and is carried out as usual after the core side
-opens. Its data beat can be taken during the reset while its address waits.
+An access whose last beat is taken after the core side opens is carried out
+as usual, and its data beat can be taken during the reset while its address
+waits. An access whose last beat is taken while the core side is closed, at
+edge a or later, is answered with SLVERR and read data 0 one ``axil_clk``
+cycle after that beat, and has no effect. This covers an address taken up
+to the first ``axil_clk`` edge after edge a, the last edge at which AWREADY
+or ARREADY can still be high, and the data beat of a write whose address is
+already held, which WREADY takes while the core side is closed.
 Beats already taken when ``axil_rst_n`` falls are dropped, and the master
 offers the access again.
 
