@@ -262,11 +262,11 @@ below.
 ================  ====================  =====================================  ====================================
 Reset             Minimum length        Alone                                  First access after it
 ================  ====================  =====================================  ====================================
-``rst_n``         4 ``clk`` cycles      Clears the event path, the drain, the  Taken once the banks are cleared
-                                        frame sequencer, CTRL, STATUS,         (512 cycles after release,
-                                        DRAIN_DELAY, FRAME and every GROUP     STATUS.CLEARING). Until then
-                                        register. Maps are kept. An access in  AWREADY and ARREADY stay low and
-                                        flight ends as the interface           ``lane_ready`` stays low.
+``rst_n``         4 ``clk`` cycles      Clears the event path, the drain, the  Taken once the core side opens, at
+                                        frame sequencer, CTRL, STATUS,         edge 530 after release, after the
+                                        DRAIN_DELAY, FRAME and every GROUP     clearing (STATUS.CLEARING). Until
+                                        register. Maps are kept. An access in  then AWREADY, ARREADY and
+                                        flight ends as the interface           ``lane_ready`` stay low.
                                         specification gives.
 ``axil_rst_n``    4 ``axil_clk``        Ends the AXI4-Lite transfers in        The master may offer an access from
                   cycles (8 ``clk``)    flight. No configuration, count or     the first ``axil_clk`` edge.

@@ -581,7 +581,8 @@ Each reset is asserted asynchronously and released through a two-stage
 synchronizer on its own clock. The clock divider that makes ``axil_clk`` stops
 only while both resets are asserted, so a reset of either domain alone leaves
 ``axil_clk`` running. Map words keep their contents through every reset. No
-port takes a transfer while the logic behind it is in reset.
+lane or stream port takes a transfer while the logic behind it is in reset,
+and the AXI4-Lite slave answers every access that it takes.
 
 =====================  ============================================================
 Reset                  Effect
@@ -662,14 +663,15 @@ Both                   A MAP write is carried out only when both rules carry it
                        fall of ``axil_rst_n``.
 =====================  ============================================================
 
-An access whose last beat is taken after the core side opens is carried out
-as usual, and its data beat can be taken during the reset while its address
-waits. An access whose last beat is taken while the core side is closed, at
-edge a or later, is answered with SLVERR and read data 0 one ``axil_clk``
-cycle after that beat, and has no effect. This covers an address taken up
-to the first ``axil_clk`` edge after edge a, the last edge at which AWREADY
-or ARREADY can still be high, and the data beat of a write whose address is
-already held, which WREADY takes while the core side is closed.
+An access that starts after the core side opens is carried out as usual,
+and its data beat can be taken during the reset while its address waits. An
+access that starts while the core side is closed, at edge a or later, is
+answered with SLVERR and read data 0 at the first ``axil_clk`` edge after its
+start, and has no effect. This covers an address taken up to the first
+``axil_clk`` edge after edge a, the last edge at which AWREADY or ARREADY can
+still be high, the data beat of a write whose address is already held, which
+WREADY takes while the core side is closed, and a read that waited behind the
+answer of a write.
 Beats already taken when ``axil_rst_n`` falls are dropped, and the master
 offers the access again.
 
