@@ -90,8 +90,11 @@ Findings on the first plan
        spine on TopMetal1 over the south partitions, between their straps. The
        partition abstract blocks TopMetal1 only under its straps and pins.
        The first registers sit in the spine.
-     - Top-level global route with no overflow. The floorplan check in CI
-       holds the pin sides and the abstract's TopMetal1 obstructions.
+     - Top-level global route with no overflow. The floorplan check holds
+       the pin sides and the abstract's TopMetal1 obstructions on the placed
+       top and on the changed top in ``make signoff``, which fails on either.
+       CI runs it on the placed partition only, since the top needs the
+       routed partition first.
    * - R7
      - A 225 um spine has about 722 usable horizontal tracks on Metal3 and
        Metal5. About 670 long nets cross its middle, 93% of them, so the top

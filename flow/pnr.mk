@@ -10,7 +10,8 @@ OPENROAD := openroad -exit -no_init -threads $(PNR_THREADS)
 CORNERS := slow typ fast
 
 .PHONY: gpl-part place-part place-top check-floorplan \
-  check-floorplan-part check-floorplan-top check-floorplan-selftest image-part image-top \
+  check-floorplan-part check-floorplan-top check-floorplan-eco check-floorplan-selftest \
+  check-floorplan-top-selftest image-part image-top \
   part-floorplan part-pins part-scan part-pdn part-gpl part-stitch part-dpl \
   top-floorplan top-pins top-scan top-pdn top-gpl top-stitch top-dpl
 
@@ -118,6 +119,29 @@ check-floorplan-part: place-part
 check-floorplan-top: place-top
 	PLATFORM_DIR=$(PNR_PLATFORM) PART_VIEWS=$(PART_VIEWS_DIR) LEVEL=top DB=$(TOP_PNR)/7_dpl.odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# The changed top's pins and partition abstract are the ones handed off, so
+# the check reads its final database too.
+check-floorplan-eco: route-eco
+	PLATFORM_DIR=$(PNR_PLATFORM) PART_VIEWS=$(PART_VIEWS_DIR) LEVEL=top DB=build/eco/final/mps_top.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# The top's check must reject the placed top with one AXI4-Lite pin moved to
+# the west edge.
+check-floorplan-top-selftest: place-top
+	@set -o pipefail; \
+	mkdir -p $(TOP_PNR)/selftest; \
+	IN=$(TOP_PNR)/7_dpl.odb OUT=$(TOP_PNR)/selftest/moved_pin.odb \
+	  $(OPENROAD) tests/cases/floorplan_moved_pin.tcl > $(TOP_PNR)/selftest/moved_pin.log 2>&1 || \
+	  { tail -5 $(TOP_PNR)/selftest/moved_pin.log; echo "check-floorplan-top-selftest: the case was not written"; exit 1; }; \
+	if output=$$(PLATFORM_DIR=$(PNR_PLATFORM) PART_VIEWS=$(PART_VIEWS_DIR) LEVEL=top DB=$(TOP_PNR)/selftest/moved_pin.odb \
+	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1); then \
+	  echo "check_floorplan passed the top with s_axil_awready on the west edge"; \
+	  exit 1; \
+	fi; \
+	printf '%s\n' "$$output" | grep -F "s_axil_awready (south) on the west edge, not south" || { echo "$$output"; \
+	  echo "check_floorplan did not reject the moved pin"; exit 1; }; \
+	echo "check-floorplan-top-selftest: PASS"
 
 # The check must reject a partition whose SRAM is turned by 90 degrees.
 check-floorplan-selftest: platform

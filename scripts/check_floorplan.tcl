@@ -413,8 +413,8 @@ check "scan chains" {
       set load [lindex $loads 0]
       set inst [$load getInst]
       if {[[$inst getMaster] isBlock]} {
-        lappend blocks "[$inst getName]/[[$load getMTerm] getName]"
         set out_name [string map {scan_in scan_out} [[$load getMTerm] getName]]
+        lappend blocks "[$inst getName]/$out_name"
         set out [$inst findITerm $out_name]
       } else {
         if {[dict exists $on_chain [$inst getName]]} {
@@ -439,8 +439,9 @@ check "scan chains" {
       lappend problems "chain $chain ends on the synchronizer stage [[lindex $flops end] getName]"
     }
     set expected [expr {[dict exists $chain_blocks $chain] ? [dict get $chain_blocks $chain] : {}}]
-    if {[lrange $blocks 0 end] ne [lrange $expected 0 end]} {
-      lappend problems "chain $chain passes through {$blocks}, planned {$expected}"
+    # The settings name each block by the scan output that the chain leaves from.
+    if {[join $blocks] ne [join $expected]} {
+      lappend problems "chain $chain passes through [join $blocks], planned [join $expected]"
     }
     lappend lengths [llength $flops]
   }

@@ -52,6 +52,7 @@ step synth-eco make synth-eco
 # Own checks on the final layouts, beside the sign-off runs. None of these
 # reads a sign-off report.
 own_checks() {
+  step check-floorplan-top make check-floorplan-top
   step check-cells-final make check-cells-final
   step flat-timing make flat-timing
   step clock-insertion make clock-insertion
@@ -64,6 +65,7 @@ own_checks() {
   step rate make rate
 
   # the changed top, with the partitions of release 1.2
+  step check-floorplan-eco make check-floorplan-eco
   step check-cells-final-eco make check-cells-final-eco
   step flat-timing-eco make flat-timing-eco
   step clock-insertion-eco make clock-insertion-eco
@@ -75,7 +77,7 @@ own_checks() {
   step rate-eco make rate-eco
   step antenna-strict-eco make antenna-strict-eco
 
-  step selftests make check-cells-selftest check-floorplan-selftest check-crossing-resets-selftest \
+  step selftests make check-cells-selftest check-floorplan-selftest check-floorplan-top-selftest check-crossing-resets-selftest \
     scan-sim-selftest reset-sim-selftest flat-timing-selftest clock-insertion-selftest \
     hold-area-selftest channels-selftest ir-sum-selftest cell-usage-selftest rate-selftest spare-list-selftest \
     eco-change-selftest
