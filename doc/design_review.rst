@@ -177,7 +177,7 @@ Findings on the specification
 Findings on the clock gating change
 -----------------------------------
 
-The clock gates of release 1.1 (``doc/plan.rst``, Clock gating) changed the
+The clock gates of release 1.1 (design plan, Clock gating) changed the
 architecture, so they were reviewed the same way, on the requirements, the
 interface specification, the plan and the change alone (G1 to G7). The
 review also compared port traces of the RTL before and after the change in

@@ -6,9 +6,9 @@ SG13G2. It takes the eight event lanes of the TDC front end on its west edge,
 streams the histograms to the peak-detection DSP from its east edge, and is
 configured over AXI4-Lite on its south edge. Inside, four identical hardened
 partitions (``mps_part``) sit in a 2x2 array around a horizontal spine. Ports
-and behaviour are given in the interface specification (``doc/interface.rst``)
-and the sizes and budgets are derived in the design plan (``doc/plan.rst``).
-Figures name the run that measured them (``runs/runs.csv``).
+and behaviour are given in the interface specification, and the sizes and
+budgets are derived in the design plan. Figures name the run that measured
+them (``runs/runs.csv``).
 
 Outline and partitions
 ----------------------

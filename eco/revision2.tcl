@@ -1,10 +1,12 @@
-# Design revision 2 on release 1.2's routed top, with spare cells only
+# Design revision 2 on release 1.2's routed top, with spare cells and one
+# moved pin
 #
 # Net and cell names are those of release 1.2's final netlist. The nets in
 # the table of spare outputs are made by the change, and every other net
 # must exist. A new register's output net takes the register's name in the
 # revision 2 RTL. Comments give the revision 2 logic that each group
-# implements (rtl/mps_regs.sv and rtl/mps_drain.sv after eco/revision2.patch).
+# implements (rtl/mps_regs.sv, rtl/mps_drain.sv and rtl/mps_axil.sv after
+# eco/revision2.patch).
 
 # spare cell and the function it takes
 set spare_use {
@@ -118,10 +120,17 @@ set drives {
   {spare_c31_or2   X   eco_stream_last}
 }
 
-# Existing pins moved to a new net: cell, pin, net now, new net
+# Existing pins moved to another net: cell, pin, net now, new net
 set moves {
   {u_regs/_1308_ A2 u_regs/_0750_ eco_answer_data_16_n}
   {u_regs/_0978_ A  u_regs/_0509_ eco_answer_data_0}
   {u_regs/_0955_ A  u_regs/_0487_ eco_answer_data_1}
   {output4472    A  net5589       eco_stream_last}
+
+  # The flops of s_axil_awready and s_axil_arready are cleared by the
+  # AXI4-Lite reset alone. Their reset ready_reset_n is the NOR at
+  # u_clock_reset/_24_ of ~core_reset_n (a buffered copy, net7594) and
+  # ~axil_reset_n (u_clock_reset/_01_). With both inputs on ~axil_reset_n
+  # it is axil_reset_n.
+  {u_clock_reset/_24_ A u_clock_reset/net7594 u_clock_reset/_01_}
 }
