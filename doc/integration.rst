@@ -472,12 +472,15 @@ for. A finer grid was not tried.
 Design revision 2
 -----------------
 
-Release 1.3 carries design revision 2 of the top: ID reads ``0x4d50_5302``
-and DRAIN_DELAY gains ``PAIR_LAST`` (bit 16), which frames a drain as 32
-packets of 64 beats (interface specification, Design revisions). It is made
-on release 1.2's routed top by changing the signal layers only. The
-partitions, the cells, their places, the fill, the pins and the power grid
-stay those of release 1.2.
+Releases 1.3 and 1.4 carry design revision 2 of the top: ID reads
+``0x4d50_5302`` and DRAIN_DELAY gains ``PAIR_LAST`` (bit 16), which frames a
+drain as 32 packets of 64 beats (interface specification, Design
+revisions). Release 1.4 also clears ``s_axil_awready`` and
+``s_axil_arready`` by the AXI4-Lite reset alone, so that under ``rst_n``
+they fall at an ``axil_clk`` edge (interface specification, Resets). Both
+are made on release 1.2's routed top by changing the signal layers only.
+The partitions, the cells, their places, the fill, the pins and the power
+grid stay those of release 1.2.
 
 The checkout keeps release 1.2's sources, so ``make`` still builds release
 1.2. Revision 2 lives beside it:
@@ -492,8 +495,9 @@ File or target                Content
                               never placed.
 ``eco/revision2.tcl``         The change as three tables: each spare and the
                               function it takes, each spare pin joined to a
-                              net, and each existing pin moved to a new net,
-                              with the revision 2 logic beside each group.
+                              net, and each existing pin moved to another
+                              net, with the revision 2 logic beside each
+                              group.
 ``make route-eco``            The change stage on ``build/top/final``
                               (``flow/eco/1_change.tcl``), metal-only antenna
                               repair (``flow/eco/2_antenna.tcl``), then the
@@ -532,6 +536,12 @@ nor2, and2             (``u_drain/_0196_``) for a loaded beat whose index
                        modulo 64 is 63 in a pair drain.
 c31 or2                ``m_axis_tlast`` = ``last_beat`` | ``pair_beat``,
                        into the input of the port buffer ``output4472``.
+no spare               ``ready_reset_n``, the reset of the AWREADY and
+                       ARREADY flops, is the NOR at ``u_clock_reset/_24_``
+                       of ~``core_reset_n`` and ~``axil_reset_n``. Its input
+                       A moves from ~``core_reset_n`` (``net7594``) to
+                       ~``axil_reset_n`` (``u_clock_reset/_01_``), so the
+                       NOR gives ``axil_reset_n``.
 =====================  =====================================================
 
 Release 1.2's register ``u_drain/m_axis_tlast`` keeps its logic and becomes
@@ -576,34 +586,36 @@ nets all over the top. Without the rule it finds none, and it moves only a
 few neighbours of the new wires. The three clock leaves that gain a flop are
 routed with the default spacing. Antenna ratios that the new wires break are
 repaired by routing those nets again with jumpers to a higher layer, since
-no diode can be added. In release 1.3 no net needed that.
+no diode can be added. In releases 1.3 and 1.4 no net needed that.
 
-Sign-off's ``frozen`` check on the changed top (run 032) finds no cell
-added, removed, moved or resized, and counts 284 nets rerouted: the 34
-whose pins changed, the 19 new ones, 3 neighbours that the router moved and
-228 clock nets whose shapes are the same but whose DEF taper marks changed.
+Sign-off's ``frozen`` check on the changed top of release 1.4 (run 034)
+finds no cell added, removed, moved or resized, and counts 288 nets
+rerouted: the 36 whose pins changed, the 19 new ones, 5 neighbours that the
+router moved and 228 clock nets whose shapes are the same but whose DEF
+taper marks changed. Release 1.3 had 284, with 34 and 3 in place of 36
+and 5.
 
 Figures of the changed top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These come from run 032. Every figure of release 1.2 holds.
+These come from runs 032 and 034. Every figure of release 1.2 holds.
 
-===============================  ======================  ======================
-Figure                           Release 1.2 (run 029)   Release 1.3 (run 032)
-===============================  ======================  ======================
-Setup, top with partition views  +0.278 ns               +0.278 ns
-Hold, top with partition views   +0.083 ns               +0.083 ns
-Flat setup (slow) and hold       +0.278 and +0.066 ns    +0.278 and +0.066 ns
+===============================  ======================  ======================  ======================
+Figure                           Release 1.2 (run 029)   Release 1.3 (run 032)   Release 1.4 (run 034)
+===============================  ======================  ======================  ======================
+Setup, top with partition views  +0.278 ns               +0.278 ns               +0.278 ns
+Hold, top with partition views   +0.083 ns               +0.083 ns               +0.083 ns
+Flat setup (slow) and hold       +0.278 and +0.066 ns    +0.278 and +0.066 ns    +0.278 and +0.066 ns
 (fast)
-Flat spread, slow, typical,      0.410, 0.274, 0.210 ns  0.408, 0.273, 0.210 ns
+Flat spread, slow, typical,      0.410, 0.274, 0.210 ns  0.408, 0.273, 0.210 ns  0.408, 0.273, 0.210 ns
 fast
-Worst clock-pin slew             93.3 ps                 93.3 ps
-Power on the workload            118.07 mW               118.10 mW
-IR drop summed, VDD and VSS      0.175% and 0.166%       0.175% and 0.166%
-Rate and latency                 3746, 13                3746, 13 (PAIR_LAST
-                                                         clear and set)
-Strict antenna deck, merged top  no item                 no item
-===============================  ======================  ======================
+Worst clock-pin slew             93.3 ps                 93.3 ps                 93.3 ps
+Power on the workload            118.07 mW               118.10 mW               118.10 mW
+IR drop summed, VDD and VSS      0.175% and 0.166%       0.175% and 0.166%       0.175% and 0.166%
+Rate and latency                 3746, 13                3746, 13 (PAIR_LAST     3746, 13 (PAIR_LAST
+                                                         clear and set)          clear and set)
+Strict antenna deck, merged top  no item                 no item                 no item
+===============================  ======================  ======================  ======================
 
 The flat spread narrowed by 2 ps because the earliest register of the
 spine, ``u_xbar/head_part[9]``, now reads 3.056 ns, 2 ps later than in
@@ -632,7 +644,8 @@ Verification
 
 ``make signoff`` builds both levels to GDS, each stage only when the digest
 of its inputs has changed. It runs ``signoff run`` at each level with every
-check, and the own checks on the final layouts beside it: cells, flat
+check, and the own checks on the final layouts beside it: the floorplan
+and scan check on the placed top and on the changed top, cells, flat
 timing in every mode, flat clock insertion and skew at the slow, typical
 and fast corners, hold-buffer area, plain channels, the scan shift
 simulation, the four-state reset simulation, the hand-off views, the
@@ -708,6 +721,9 @@ Release  Commit       Runs      Change
                                 top with 17 spare cells and metal only (see
                                 Design revision 2). The partitions are release
                                 1.2's.
+1.4      to follow    034       Release 1.3 with AWREADY and ARREADY cleared by
+                                the AXI4-Lite reset alone, one more pin moved
+                                with metal only (see Design revision 2).
 =======  ===========  ========  ==================================================
 
 In release 1.2 repair aims at 0.2 ns of setup and 0.03 ns of hold on routed
@@ -766,8 +782,17 @@ signoff`` at ``8b97e10`` on that build (run 033), with no layout stage run
 again, gave ``SIGNOFF PASS`` with the release bars for ``mps_part`` (30
 checks), ``mps_top`` (31) and ``mps_top_eco`` (32, ``frozen`` among them),
 and all 31 own steps passed, the strict antenna deck on the changed merged
-GDS among them. The README lists the open items, each with the section
-here or the run that holds its detail.
+GDS among them.
+
+Release 1.4 has its figures recorded but no release run yet. Run 034 built
+both levels again on a new machine with an empty build folder, from stage
+inputs equal to release 1.3's, and both came out with run 032's figures.
+``SIGNOFF_RECORD=1 make signoff`` at ``71a8423`` then made the change with
+the moved reset pin and gave ``SIGNOFF PASS`` for ``mps_part``,
+``mps_top`` and ``mps_top_eco``, with all 33 own steps, the top's
+floorplan check on the placed top and on the changed top among them. The
+README lists the open items, each with the section here or the run that
+holds its detail.
 
 Repository
 ----------
@@ -797,6 +822,8 @@ The make targets are ``platform``, ``synth-part``, ``synth-top``,
 and ``signoff``. Design revision 2 adds ``eco-src``, ``synth-eco``,
 ``route-eco`` (``eco-change``, ``eco-antenna``, ``eco-gds``),
 ``spare-list``, ``antenna-strict-eco`` and a ``-eco`` variant of each own
-check on the final layout (for example ``flat-timing-eco``).
+check on the final layout (for example ``flat-timing-eco`` and
+``check-floorplan-eco``). ``check-floorplan-top-selftest`` runs the top's
+floorplan check on the placed top with one pin moved.
 ``scripts/antenna_strict.sh`` runs a stricter copy of the kit's antenna
 deck on a merged GDS.

@@ -17,7 +17,7 @@ holds for both revisions unless a revision is named.
 Revision  ID               Releases    Change
 ========  ===============  ==========  ==============================================
 1         ``0x4d50_5301``  1.0 to 1.2  First design.
-2         ``0x4d50_5302``  1.3         DRAIN_DELAY.PAIR_LAST can end a stream packet
+2         ``0x4d50_5302``  1.3, 1.4    DRAIN_DELAY.PAIR_LAST can end a stream packet
                                        after every pair of macro-pixels.
 ========  ===============  ==========  ==============================================
 
@@ -31,6 +31,13 @@ for the read data of ID and DRAIN_DELAY. The sustained rate (3746 events per
 1,000 cycles in the workload of the design plan) and the 13 cycles from a lane
 transfer to the count of an event without contention are therefore the same
 in both revisions.
+
+Release 1.4 keeps revision 2 and its ID, and mends the AXI4-Lite port under
+a core reset: AWREADY and ARREADY fall only at ``axil_clk`` edges (see
+"Resets"). In revision 1 and in release 1.3 they fall with ``rst_n`` itself,
+in mid-cycle, so a master that samples them before the edge can count a beat
+that the slave did not take, and the port then waits for that beat until
+``axil_rst_n`` is asserted.
 
 Clocks and conventions
 ----------------------

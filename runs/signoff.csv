@@ -45,8 +45,8 @@ mps_top_eco,exceptions,11
 mps_top_eco,hold_slack_ns,0.083152
 mps_top_eco,max_delays_ns,4
 mps_top_eco,period_ns,8.51
-mps_top_eco,power_mw,118.098
+mps_top_eco,power_mw,118.099
 mps_top_eco,setup_slack_ns,0.278035
-mps_top_eco,synth_cells,23309
+mps_top_eco,synth_cells,23293
 mps_top_eco,timed_endpoints,24412
-mps_top_eco,wire_length_um,3.16912e+06
+mps_top_eco,wire_length_um,3.16911e+06

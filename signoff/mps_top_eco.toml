@@ -36,8 +36,8 @@ max = 0
 
 # The touched nets, the few neighbours that the router moves to fit them,
 # and the clock nets that it writes back with the same shapes but new taper
-# marks, since their non-default rule is lifted while it runs (284 nets in
-# run 031: 34 whose pins changed, 19 new, 3 neighbours and 228 clock nets).
+# marks, since their non-default rule is lifted while it runs (288 nets in
+# run 034: 36 whose pins changed, 19 new, 5 neighbours and 228 clock nets).
 [[goal]]
 figure = "nets_rerouted"
 max = 300
