@@ -721,7 +721,7 @@ Release  Commit       Runs      Change
                                 top with 17 spare cells and metal only (see
                                 Design revision 2). The partitions are release
                                 1.2's.
-1.4      to follow    034       Release 1.3 with AWREADY and ARREADY cleared by
+1.4      ``dd47671``  034, 035  Release 1.3 with AWREADY and ARREADY cleared by
                                 the AXI4-Lite reset alone, one more pin moved
                                 with metal only (see Design revision 2).
 =======  ===========  ========  ==================================================
@@ -774,8 +774,7 @@ asynchronous group first. Its first path, the core reset's recovery path
 to ``u_xbar/slot_select[11]`` (+3.219 ns), is therefore not the worst one.
 The worst is in group ``clk`` (see Clock).
 
-Release 1.3 is commit ``8b97e10`` and the signed-off state of the block.
-It was built from a clean clone of ``1517129`` with an empty build folder
+Release 1.3 is commit ``8b97e10``. It was built from a clean clone of ``1517129`` with an empty build folder
 in one run of ``SIGNOFF_RECORD=1 make signoff`` (run 032), which recorded
 sign-off's figures of all three configurations. ``SIGNOFF_RELEASE=1 make
 signoff`` at ``8b97e10`` on that build (run 033), with no layout stage run
@@ -784,15 +783,17 @@ checks), ``mps_top`` (31) and ``mps_top_eco`` (32, ``frozen`` among them),
 and all 31 own steps passed, the strict antenna deck on the changed merged
 GDS among them.
 
-Release 1.4 has its figures recorded but no release run yet. Run 034 built
-both levels again on a new machine with an empty build folder, from stage
-inputs equal to release 1.3's, and both came out with run 032's figures.
-``SIGNOFF_RECORD=1 make signoff`` at ``71a8423`` then made the change with
-the moved reset pin and gave ``SIGNOFF PASS`` for ``mps_part``,
-``mps_top`` and ``mps_top_eco``, with all 33 own steps, the top's
-floorplan check on the placed top and on the changed top among them. The
-README lists the open items, each with the section here or the run that
-holds its detail.
+Release 1.4 is commit ``dd47671`` and the signed-off state of the block.
+Run 034 built both levels again on a new machine with an empty build
+folder, from stage inputs equal to release 1.3's, and both came out with
+run 032's figures. ``SIGNOFF_RECORD=1 make signoff`` at ``71a8423`` then
+made the change with the moved reset pin and recorded sign-off's figures.
+``SIGNOFF_RELEASE=1 make signoff`` at ``dd47671`` on that build (run 035),
+with no layout stage run again, gave ``SIGNOFF PASS`` with the release bars
+for ``mps_part`` (30 checks), ``mps_top`` (31) and ``mps_top_eco`` (32),
+and all 33 own steps passed, the top's floorplan check on the placed top
+and on the changed top among them. The README lists the open items, each
+with the section here or the run that holds its detail.
 
 Repository
 ----------

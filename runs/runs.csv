@@ -39,3 +39,4 @@ run,what,stage,wns_ns,tns_ns,hold,overflow,drc,area
 032,"release 1.3 build: clean clone of 1517129, SIGNOFF_RECORD=1 make signoff in one run (10,319 s): SIGNOFF PASS recorded for mps_part, mps_top and mps_top_eco, 31 of 31 own steps; the changed top equals run 031's third try",GDS,+0.278,0,+0.066 (flat),0,0,"top 32,956 cells, 0 added, 17 spares taken, 284 nets rerouted"
 033,"release 1.3 (8b97e10): SIGNOFF_RELEASE=1 make signoff on run 032's build, SIGNOFF PASS for mps_part, mps_top and mps_top_eco with the release bars, 31 of 31 own steps, 118.10 mW",GDS,+0.278,0,+0.066 (flat),0,0,"top 32,956 cells, 0 added, 17 spares taken"
 034,"release 1.4 build: both levels built again on a new machine with an empty build folder (run 032's figures), then SIGNOFF_RECORD=1 make signoff at 71a8423 with the moved ready reset pin (5,089 s): SIGNOFF PASS recorded for mps_part, mps_top and mps_top_eco, 33 of 33 own steps, the top's floorplan check on the placed and the changed top among them",GDS,+0.278,0,+0.066 (flat),0,0,"top 32,956 cells, 0 added, 17 spares taken, 5 pins moved, 288 nets rerouted"
+035,"release 1.4 (dd47671): SIGNOFF_RELEASE=1 make signoff on run 034's build, SIGNOFF PASS for mps_part, mps_top and mps_top_eco with the release bars, 33 of 33 own steps, 118.10 mW",GDS,+0.278,0,+0.066 (flat),0,0,"top 32,956 cells, 0 added, 17 spares taken, 5 pins moved"
