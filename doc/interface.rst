@@ -589,7 +589,8 @@ synchronizer on its own clock. The clock divider that makes ``axil_clk`` stops
 only while both resets are asserted, so a reset of either domain alone leaves
 ``axil_clk`` running. Map words keep their contents through every reset. No
 lane or stream port takes a transfer while the logic behind it is in reset,
-and the AXI4-Lite slave answers every access that it takes.
+and under ``rst_n`` alone the AXI4-Lite slave answers every access that it
+takes.
 
 =====================  ============================================================
 Reset                  Effect
