@@ -774,14 +774,14 @@ asynchronous group first. Its first path, the core reset's recovery path
 to ``u_xbar/slot_select[11]`` (+3.219 ns), is therefore not the worst one.
 The worst is in group ``clk`` (see Clock).
 
-Release 1.3 is commit ``8b97e10``. It was built from a clean clone of ``1517129`` with an empty build folder
-in one run of ``SIGNOFF_RECORD=1 make signoff`` (run 032), which recorded
-sign-off's figures of all three configurations. ``SIGNOFF_RELEASE=1 make
-signoff`` at ``8b97e10`` on that build (run 033), with no layout stage run
-again, gave ``SIGNOFF PASS`` with the release bars for ``mps_part`` (30
-checks), ``mps_top`` (31) and ``mps_top_eco`` (32, ``frozen`` among them),
-and all 31 own steps passed, the strict antenna deck on the changed merged
-GDS among them.
+Release 1.3 is commit ``8b97e10``. It was built from a clean clone of
+``1517129`` with an empty build folder in one run of ``SIGNOFF_RECORD=1 make
+signoff`` (run 032), which recorded sign-off's figures of all three
+configurations. ``SIGNOFF_RELEASE=1 make signoff`` at ``8b97e10`` on that
+build (run 033), with no layout stage run again, gave ``SIGNOFF PASS`` with
+the release bars for ``mps_part`` (30 checks), ``mps_top`` (31) and
+``mps_top_eco`` (32, ``frozen`` among them), and all 31 own steps passed,
+the strict antenna deck on the changed merged GDS among them.
 
 Release 1.4 is commit ``dd47671`` and the signed-off state of the block.
 Run 034 built both levels again on a new machine with an empty build

@@ -96,8 +96,10 @@ Floorplan check, placed and changed top  not run                 pass
 
 The five neighbours that the router moved are ``u_drain/net3370``,
 ``u_drain/net7380``, ``u_regs/_0362_``, ``u_regs/_0480_`` and
-``u_regs/net2727``, counted by comparing the nets of the top's final DEF
-with those of the change.
+``u_regs/net2727``. This split of sign-off's 288 (36, 19, 5 and 228) was
+counted by comparing each net's pins and wiring in the top's final DEF with
+those of the change, with a scratch script that is not in the repository.
+Sign-off's count itself is the ``frozen`` check's.
 
 Report lines
 ------------
