@@ -7,7 +7,6 @@
 module mps_axil (
   input  logic        axil_clk,
   input  logic        axil_reset_n,
-  input  logic        ready_reset_n,
 
   input  logic [15:0] s_axil_awaddr,
   input  logic        s_axil_awvalid,
@@ -111,21 +110,15 @@ module mps_axil (
   assign open_next = idle_next && !core_blocked;
 
   // handshake and access state
-  // A core reset clears the address ready flops at once. A beat that meets
-  // it on the same edge is caught by core_ready, which has fallen before the
-  // next axil_clk edge, so that access is refused and never reaches mps_regs.
-  always_ff @(posedge axil_clk or negedge ready_reset_n) begin
-    if (!ready_reset_n) begin
-      s_axil_awready <= 1'b0;
-      s_axil_arready <= 1'b0;
-    end else begin
-      s_axil_awready <= !aw_taken_next && !core_blocked && (w_taken_next || idle_next);
-      s_axil_arready <= !ar_taken_next && open_next;
-    end
-  end
-
+  // Only the AXI4-Lite reset clears these flops, so every AXI4-Lite output
+  // changes at axil_clk edges alone, and a core reset closes the port at
+  // the first axil_clk edge after core_ready falls. A beat taken before
+  // that edge is refused at the next one, since core_ready has fallen by
+  // then, and is answered with SLVERR without reaching mps_regs.
   always_ff @(posedge axil_clk or negedge axil_reset_n) begin
     if (!axil_reset_n) begin
+      s_axil_awready <= 1'b0;
+      s_axil_arready <= 1'b0;
       s_axil_wready <= 1'b0;
       s_axil_bvalid <= 1'b0;
       s_axil_rvalid <= 1'b0;
@@ -137,6 +130,8 @@ module mps_axil (
       ar_taken <= 1'b0;
       strobe_ok <= 1'b0;
     end else begin
+      s_axil_awready <= !aw_taken_next && !core_blocked && (w_taken_next || idle_next);
+      s_axil_arready <= !ar_taken_next && open_next;
       // A write whose address is in keeps taking its data, even under a
       // core reset, so that it can be answered.
       s_axil_wready <= !w_taken_next && (aw_taken_next || open_next);

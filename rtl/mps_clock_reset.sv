@@ -12,7 +12,6 @@ module mps_clock_reset (
   output logic axil_phase,
   output logic core_reset_n,
   output logic axil_reset_n,
-  output logic ready_reset_n,
   output logic core_reset_seen,
   output logic core_reset_flush,
   output logic axil_reset_seen,
@@ -42,9 +41,6 @@ module mps_clock_reset (
 
   assign core_reset_n = test_mode ? rst_n : core_reset_sync_n;
   assign axil_reset_n = test_mode ? axil_rst_n : axil_reset_sync_n;
-
-  // AWREADY and ARREADY must fall at once in either reset
-  assign ready_reset_n = core_reset_n & axil_reset_n;
 
   // reset seen on clk
   // These synchronizers have no reset of their own, so each level rises

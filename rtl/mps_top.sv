@@ -45,7 +45,6 @@ module mps_top (
   logic axil_clk;
   logic core_reset_n;
   logic axil_reset_n;
-  logic ready_reset_n;
   logic core_reset_seen;
   logic core_reset_flush;
   logic axil_reset_seen;
@@ -117,7 +116,6 @@ module mps_top (
     .axil_phase(axil_phase),
     .core_reset_n(core_reset_n),
     .axil_reset_n(axil_reset_n),
-    .ready_reset_n(ready_reset_n),
     .core_reset_seen(core_reset_seen),
     .core_reset_flush(core_reset_flush),
     .axil_reset_seen(axil_reset_seen),
@@ -191,7 +189,6 @@ module mps_top (
   mps_axil u_axil (
     .axil_clk(axil_clk),
     .axil_reset_n(axil_reset_n),
-    .ready_reset_n(ready_reset_n),
     .s_axil_awaddr(s_axil_awaddr),
     .s_axil_awvalid(s_axil_awvalid),
     .s_axil_awready(s_axil_awready),
