@@ -76,78 +76,6 @@ index 4e7e7c4..b182501 100644
        end else if (word_address == ADDR_FRAME) begin
          data = {17'b0, 15'(frame_number)};
        end else if (word_address >= 16'h1000 && word_address < 16'h1100) begin
-diff --git a/rtl/mps_axil.sv b/rtl/mps_axil.sv
-index b1ee160..f100842 100644
---- a/rtl/mps_axil.sv
-+++ b/rtl/mps_axil.sv
-@@ -7,7 +7,6 @@
- module mps_axil (
-   input  logic        axil_clk,
-   input  logic        axil_reset_n,
--  input  logic        ready_reset_n,
- 
-   input  logic [15:0] s_axil_awaddr,
-   input  logic        s_axil_awvalid,
-@@ -111,21 +110,15 @@ module mps_axil (
-   assign open_next = idle_next && !core_blocked;
- 
-   // handshake and access state
--  // A core reset clears the address ready flops at once. A beat that meets
--  // it on the same edge is caught by core_ready, which has fallen before the
--  // next axil_clk edge, so that access is refused and never reaches mps_regs.
--  always_ff @(posedge axil_clk or negedge ready_reset_n) begin
--    if (!ready_reset_n) begin
--      s_axil_awready <= 1'b0;
--      s_axil_arready <= 1'b0;
--    end else begin
--      s_axil_awready <= !aw_taken_next && !core_blocked && (w_taken_next || idle_next);
--      s_axil_arready <= !ar_taken_next && open_next;
--    end
--  end
--
-+  // Only the AXI4-Lite reset clears these flops, so every AXI4-Lite output
-+  // changes at axil_clk edges alone, and a core reset closes the port at
-+  // the first axil_clk edge after core_ready falls. A beat taken before
-+  // that edge is refused at the next one, since core_ready has fallen by
-+  // then, and is answered with SLVERR without reaching mps_regs.
-   always_ff @(posedge axil_clk or negedge axil_reset_n) begin
-     if (!axil_reset_n) begin
-+      s_axil_awready <= 1'b0;
-+      s_axil_arready <= 1'b0;
-       s_axil_wready <= 1'b0;
-       s_axil_bvalid <= 1'b0;
-       s_axil_rvalid <= 1'b0;
-@@ -137,6 +130,8 @@ module mps_axil (
-       ar_taken <= 1'b0;
-       strobe_ok <= 1'b0;
-     end else begin
-+      s_axil_awready <= !aw_taken_next && !core_blocked && (w_taken_next || idle_next);
-+      s_axil_arready <= !ar_taken_next && open_next;
-       // A write whose address is in keeps taking its data, even under a
-       // core reset, so that it can be answered.
-       s_axil_wready <= !w_taken_next && (aw_taken_next || open_next);
-diff --git a/rtl/mps_clock_reset.sv b/rtl/mps_clock_reset.sv
-index 8f95440..d186812 100644
---- a/rtl/mps_clock_reset.sv
-+++ b/rtl/mps_clock_reset.sv
-@@ -12,7 +12,6 @@ module mps_clock_reset (
-   output logic axil_phase,
-   output logic core_reset_n,
-   output logic axil_reset_n,
--  output logic ready_reset_n,
-   output logic core_reset_seen,
-   output logic core_reset_flush,
-   output logic axil_reset_seen,
-@@ -43,9 +42,6 @@ module mps_clock_reset (
-   assign core_reset_n = test_mode ? rst_n : core_reset_sync_n;
-   assign axil_reset_n = test_mode ? axil_rst_n : axil_reset_sync_n;
- 
--  // AWREADY and ARREADY must fall at once in either reset
--  assign ready_reset_n = core_reset_n & axil_reset_n;
--
-   // reset seen on clk
-   // These synchronizers have no reset of their own, so each level rises
-   // at a clk edge and never in the middle of a cycle.
 diff --git a/rtl/mps_drain.sv b/rtl/mps_drain.sv
 index b418afd..093de6a 100644
 --- a/rtl/mps_drain.sv
@@ -276,18 +204,10 @@ index 46fcc6c..0945705 100644
        default: local_data = '0;
      endcase
 diff --git a/rtl/mps_top.sv b/rtl/mps_top.sv
-index 1042f28..7d7d412 100644
+index 454034c..7d7d412 100644
 --- a/rtl/mps_top.sv
 +++ b/rtl/mps_top.sv
-@@ -45,7 +45,6 @@ module mps_top (
-   logic axil_clk;
-   logic core_reset_n;
-   logic axil_reset_n;
--  logic ready_reset_n;
-   logic core_reset_seen;
-   logic core_reset_flush;
-   logic axil_reset_seen;
-@@ -98,6 +97,7 @@ module mps_top (
+@@ -97,6 +97,7 @@ module mps_top (
    logic [31:0] answer_data;
    logic core_ready;
    logic [15:0] drain_delay;
@@ -295,15 +215,7 @@ index 1042f28..7d7d412 100644
    logic alt_enable;
    logic phase_write;
    logic phase_value;
-@@ -117,7 +117,6 @@ module mps_top (
-     .axil_phase(axil_phase),
-     .core_reset_n(core_reset_n),
-     .axil_reset_n(axil_reset_n),
--    .ready_reset_n(ready_reset_n),
-     .core_reset_seen(core_reset_seen),
-     .core_reset_flush(core_reset_flush),
-     .axil_reset_seen(axil_reset_seen),
-@@ -164,6 +163,7 @@ module mps_top (
+@@ -162,6 +163,7 @@ module mps_top (
      .test_mode(test_mode),
      .frame_end(frame_end),
      .drain_delay(drain_delay),
@@ -311,15 +223,7 @@ index 1042f28..7d7d412 100644
      .alt_enable(alt_enable),
      .phase_write(phase_write),
      .phase_value(phase_value),
-@@ -191,7 +191,6 @@ module mps_top (
-   mps_axil u_axil (
-     .axil_clk(axil_clk),
-     .axil_reset_n(axil_reset_n),
--    .ready_reset_n(ready_reset_n),
-     .s_axil_awaddr(s_axil_awaddr),
-     .s_axil_awvalid(s_axil_awvalid),
-     .s_axil_awready(s_axil_awready),
-@@ -241,6 +240,7 @@ module mps_top (
+@@ -238,6 +240,7 @@ module mps_top (
      .answer_data(answer_data),
      .core_ready(core_ready),
      .drain_delay(drain_delay),
@@ -328,7 +232,7 @@ index 1042f28..7d7d412 100644
      .phase_write(phase_write),
      .phase_value(phase_value),
 diff --git a/tb/mps_tb.sv b/tb/mps_tb.sv
-index e6226e5..dff4236 100644
+index fc4a897..dff4236 100644
 --- a/tb/mps_tb.sv
 +++ b/tb/mps_tb.sv
 @@ -245,6 +245,8 @@ module mps_tb;
@@ -340,15 +244,10 @@ index e6226e5..dff4236 100644
    int unsigned got [MACRO_PIXELS][BINS];
    int release_phase_count [3][2];
  
-@@ -270,6 +272,21 @@ module mps_tb;
-   bit port_checks_on = 0;
-   logic [7:0] ready_before = '0;
+@@ -275,6 +277,16 @@ module mps_tb;
+   // block does. The outputs it compares were sampled before the fall.
+   bit core_fall_late = 0;
  
-+  // Set by a test that drops rst_n after a sample and before the coming
-+  // edge, so that the port model clears the core side at that edge as the
-+  // block does. The outputs it compares were sampled before the fall.
-+  bit core_fall_late = 0;
-+
 +  // PAIR_LAST as the block holds it after each edge, from the writes seen at
 +  // the port, so that a drain takes the value in force at its start
 +  localparam int PAIR_LAST_HISTORY = 16;
@@ -362,7 +261,7 @@ index e6226e5..dff4236 100644
    // lookups of a lane at full rate, found from lane_ready
    localparam int STALLED_WORDS = 4;
    bit stalled_on = 0;
-@@ -313,6 +330,7 @@ module mps_tb;
+@@ -318,6 +330,7 @@ module mps_tb;
      foreach (probe_loaded[l, p]) probe_loaded[l][p] = 0;
      foreach (second_slot_late[p, l, h, c]) second_slot_late[p][l][h][c] = 0;
      foreach (stall_at_beat[b]) stall_at_beat[b] = 0;
@@ -370,7 +269,7 @@ index e6226e5..dff4236 100644
      foreach (special_mp[m]) special_mp[m] = 0;
      foreach (got[m, b]) got[m][b] = 0;
      foreach (release_phase_count[k, p]) release_phase_count[k][p] = 0;
-@@ -370,6 +388,7 @@ module mps_tb;
+@@ -375,6 +388,7 @@ module mps_tb;
        marker_near_reopen = 1;
      end
      check_axi();
@@ -378,7 +277,7 @@ index e6226e5..dff4236 100644
      check_port();
    endfunction
  
-@@ -452,6 +471,8 @@ module mps_tb;
+@@ -457,6 +471,8 @@ module mps_tb;
      end
      if (!first_valid_seen) begin
        first_valid_seen = 1;
@@ -387,7 +286,7 @@ index e6226e5..dff4236 100644
        if (model.pending[0].first_beat_due >= 0 && cycle != model.pending[0].first_beat_due) begin
          fail($sformatf("frame %0d: first beat offered at cycle %0d, expected %0d (marker at %0d)",
                         model.pending[0].frame_number, cycle, model.pending[0].first_beat_due,
-@@ -486,9 +507,10 @@ module mps_tb;
+@@ -491,9 +507,10 @@ module mps_tb;
        fail($sformatf("beat %0d: tuser 0x%04h, expected 0x%04h (frame %0d, phase %0d)",
                       beat_index, m_axis_tuser, frame.beat_user(), frame.frame_number, frame.phase));
      end
@@ -400,7 +299,7 @@ index e6226e5..dff4236 100644
      for (int half = 0; half < 2; half++) begin
        for (int odd = 0; odd < 2; odd++) begin
          macro_pixel = beat_macro_pixel(beat_index, half);
-@@ -509,6 +531,8 @@ module mps_tb;
+@@ -514,6 +531,8 @@ module mps_tb;
      if (beat_index == BEATS) begin
        last_beat_cycle = cycle;
        frames_checked++;
@@ -409,7 +308,7 @@ index e6226e5..dff4236 100644
        $display("cycle %0d: frame %0d (phase %0d) drained, %0d mismatches, first beat %0d cycles after its marker",
                 cycle, frame.frame_number, frame.phase, frame_errors, first_beat_cycle - frame.marker_cycle);
        if (rewrite_check_on) check_rewrite_counts();
-@@ -541,6 +565,9 @@ module mps_tb;
+@@ -546,6 +565,9 @@ module mps_tb;
      if (rst_n && cycle == reopen_cycle && !marker_near_reopen && !model.marker_active && lane_ready != 8'hff) begin
        fail($sformatf("lane_ready 0x%02h in the second cycle after a drain ended, expected 0xff", lane_ready));
      end
@@ -419,7 +318,7 @@ index e6226e5..dff4236 100644
  
      // Credits are taken only by transfers, so while the lanes are open a
      // lane_ready falls only at an edge at which that lane took an event.
-@@ -658,6 +685,27 @@ module mps_tb;
+@@ -663,6 +685,27 @@ module mps_tb;
      sampled_rdata = s_axil_rdata;
    endfunction
  
@@ -447,115 +346,7 @@ index e6226e5..dff4236 100644
    // ------------------------------------------------------------------
    // AXI4-Lite port model. Every ready and valid output is predicted for
    // each axil_clk edge from the slave's handshake rules, the core side's
-@@ -696,6 +744,12 @@ module mps_tb;
-   bit port_answer_error = 0;
-   bit port_core_ready = 0;
-   longint port_clearing_end = 0;
-+  logic [40:0] port_outputs_before = '0;
-+  bit port_edge_before = 0;
-+  bit port_core_pin_before = 1;
-+  longint port_close_edge = -1;
-+  longint port_ready_low_from = -1;
-+  longint port_ready_low_until = -1;
- 
-   // both resets held long enough for every flush, as at the end of bring-up
-   function automatic void port_model_reset();
-@@ -720,6 +774,8 @@ module mps_tb;
-   // Called at every sample: asynchronous clears, the comparison, then the
-   // state after the coming edge.
-   function automatic void check_port();
-+    bit core_pin;
-+    logic [40:0] outputs;
-     bit core_reset_n;
-     bit axil_reset_n;
-     bit core_reset_seen;
-@@ -764,7 +820,10 @@ module mps_tb;
-     bit answer_tag_before;
- 
-     // asynchronous assertion
--    if (!rst_n) begin
-+    // rst_n clears only the core side. AWREADY and ARREADY are cleared
-+    // by axil_rst_n alone and otherwise change only at axil_clk edges.
-+    core_pin = rst_n && !core_fall_late;
-+    if (!core_pin) begin
-       port_core_sync = '{0, 0};
-       port_running = 0;
-       port_state = CORE_IDLE;
-@@ -772,14 +831,40 @@ module mps_tb;
-     end
-     if (!axil_rst_n) begin
-       port_axil_sync = '{0, 0};
--      {port_wready, port_bvalid, port_rvalid, port_aw_held, port_w_held, port_ar_held} = '0;
-+      {port_awready, port_wready, port_arready, port_bvalid, port_rvalid} = '0;
-+      {port_aw_held, port_w_held, port_ar_held} = '0;
-       {port_strobe_ok, port_write_error, port_read_error} = '0;
-     end
-     core_reset_n = port_core_sync[1];
-     axil_reset_n = port_axil_sync[1];
--    if (!core_reset_n || !axil_reset_n) begin
--      port_awready = 0;
--      port_arready = 0;
-+
-+    // Outside axil_rst_n no handshake output may change over a clk edge
-+    // that is not an axil_clk edge, whatever rst_n does.
-+    outputs = {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid,
-+               s_axil_bresp, s_axil_rresp, s_axil_rdata};
-+    if (port_checks_on && axil_rst_n && !port_edge_before && outputs !== port_outputs_before) begin
-+      fail($sformatf("AXI4-Lite port: outputs changed over a clk edge that is not an axil_clk edge (AW/W/AR ready %b%b%b before, %b%b%b now)",
-+                     port_outputs_before[40], port_outputs_before[39], port_outputs_before[38],
-+                     s_axil_awready, s_axil_wready, s_axil_arready));
-+    end
-+    port_outputs_before = outputs;
-+    port_edge_before = axil_phase || !axil_rst_n;
-+
-+    // Under rst_n the core side closes at edge a, the first clk edge after
-+    // the fall. AWREADY and ARREADY may still be high at edge a and at the
-+    // first axil_clk edge after it, and are low from that edge through
-+    // edge 530 after the rise.
-+    if (!core_pin && port_core_pin_before) begin
-+      port_close_edge = cycle + 1;
-+      port_ready_low_from = port_close_edge + (axil_phase ? 2 : 1);
-+      port_ready_low_until = -1;
-+    end
-+    if (core_pin && !port_core_pin_before) port_ready_low_until = cycle + LANES_OPEN;
-+    port_core_pin_before = core_pin;
-+    if (port_checks_on && port_ready_low_from >= 0 && cycle >= port_ready_low_from
-+        && (port_ready_low_until < 0 || cycle <= port_ready_low_until) && (s_axil_awready || s_axil_arready)) begin
-+      fail($sformatf("AXI4-Lite port: AW/AR ready %b%b after edge a + %0d of a core reset, expected 00",
-+                     s_axil_awready, s_axil_arready, cycle - port_close_edge));
-     end
- 
-     if (port_checks_on) begin
-@@ -798,7 +883,7 @@ module mps_tb;
-     core_reset_seen = port_core_seen[1];
-     axil_reset_seen = port_axil_seen[1];
-     core_reset_flush = port_core_flush[1];
--    clearing = !rst_n || cycle < port_clearing_end;
-+    clearing = !core_pin || cycle < port_clearing_end;
- 
-     // AXI4-Lite side, for the coming edge
-     aw_fire_now = s_axil_awvalid && port_awready;
-@@ -878,16 +963,14 @@ module mps_tb;
-     port_core_seen[0] = !core_reset_n;
-     port_axil_seen[1] = port_axil_seen[0];
-     port_axil_seen[0] = !axil_reset_n;
--    port_core_sync[1] = rst_n && port_core_sync[0];
--    port_core_sync[0] = rst_n;
-+    port_core_sync[1] = core_pin && port_core_sync[0];
-+    port_core_sync[0] = core_pin;
- 
-     // the coming axil_clk edge
-     if (axil_edge_next) begin
--      if (core_reset_n && axil_reset_n) begin
-+      if (axil_reset_n) begin
-         port_awready = !aw_next && !core_blocked && (w_next || idle_next);
-         port_arready = !ar_next && open_next;
--      end
--      if (axil_reset_n) begin
-         port_wready = !w_next && (aw_next || open_next);
-         port_bvalid = bvalid_next;
-         port_rvalid = rvalid_next;
-@@ -1626,6 +1709,7 @@ module mps_tb;
+@@ -1666,6 +1709,7 @@ module mps_tb;
      rst_n = 1'b0;
      model.core_reset();
      beat_index = 0;
@@ -563,7 +354,7 @@ index e6226e5..dff4236 100644
      stray_reported = 0;
      first_valid_seen = 0;
      marker_waiting = 0;
-@@ -1805,10 +1889,26 @@ module mps_tb;
+@@ -1845,10 +1889,26 @@ module mps_tb;
    task automatic test_workload();
      longint window_events;
      longint window_start;
@@ -590,207 +381,8 @@ index e6226e5..dff4236 100644
      // Each lane starts as soon as its map is loaded, to keep traffic flowing
      for (int lane = 0; lane < LANES; lane++) begin
        for (int pixel = 0; pixel < PIXELS; pixel++) begin
-@@ -2236,16 +2336,21 @@ module mps_tb;
-     endcase
-   endtask
+@@ -2679,6 +2739,11 @@ module mps_tb;
  
--  // Cycles from start to answer of one undisturbed access
-+  // Cycles from start to answer of one undisturbed access. The model takes
-+  // the measuring write, since the first access of a sweep can meet the
-+  // closed core side and leave the word as this write left it.
-   task automatic serve_access_length(bit write, logic [15:0] address, output int length);
-     int answer;
-     logic [1:0] response;
-     logic [31:0] data;
-+    logic [31:0] value;
-     longint start;
-     start = cycle;
--    serve_axi_start(write, address, write ? model.map[3][450] : '0, 4'hf);
-+    value = write ? model.map[3][450] : '0;
-+    serve_axi_start(write, address, value, 4'hf);
-     serve_axi_wait(answer, response, data);
-     length = int'(cycle - start);
-+    if (write && answer == ANSWER_TAKEN && response == RESP_OKAY) void'(model.write_register(address, value, 4'hf));
-   endtask
- 
-   // Edges from an access's last beat to the edge at which the core side
-@@ -2268,6 +2373,9 @@ module mps_tb;
-   // are on the given lane.
-   localparam int TARGET_PARTIAL = 9;
- 
-+  // last beats taken at edges a, a + 1 and a + 2 of a core reset
-+  int closed_beats [3] = '{0, 0, 0};
-+
-   function automatic logic [15:0] sweep_target(int target, int lane, int offset);
-     case (target)
-       0, 3: return map_address(lane, 400 + offset);
-@@ -2289,7 +2397,11 @@ module mps_tb;
-   // edge after which each reset pin falls: under rst_n the answer is OKAY
-   // once the core side has raised it and SLVERR before, and a MAP write is
-   // carried out from k = 5; under axil_rst_n the access is carried out from
--  // k = 2, and its answer is lost unless it was taken before.
-+  // k = 2, and its answer is lost unless it was taken before. AWREADY and
-+  // ARREADY fall only at the first axil_clk edge after edge a, so a last
-+  // beat can still be taken at edge a or at that edge (k of -1 or -2). The
-+  // core side is closed by then, and the access is answered SLVERR one
-+  // axil_clk cycle later and has no effect.
-   task automatic serve_sweep_resets(int kind, int target, int lane);
-     int length;
-     int answer;
-@@ -2306,6 +2418,7 @@ module mps_tb;
-     bit taken;
-     bit okay;
-     bit refused;
-+    bit closed;
-     logic [3:0] strobe;
-     logic [1:0] expected;
-     longint beat;
-@@ -2366,10 +2479,13 @@ module mps_tb;
-       if (write && (aw_edge < 0 || w_edge < 0)) beat = -1;
-       core_k = core && beat >= 0 ? int'(first_core_assert - beat) : -1;
-       axil_k = axil && beat >= 0 ? int'(first_axil_assert - beat) : -1;
-+      closed = core && beat > first_core_assert && beat <= core_release_cycle + LANES_OPEN;
-       if (!core && !axil) begin
-         done = 1;
-+      end else if (closed) begin
-+        done = 0;
-       end else if (beat < 0 || (core && core_k < 0) || (!core && axil_k < 0)) begin
--        // the beats came after the reset, or never
-+        // the beats came after the reset and its clearing, or never
-         done = !(axil && busy_at_axil_assert);
-       end else begin
-         done = (!core || core_k >= CONFIG_EDGE) && (!axil || axil_k >= 2);
-@@ -2381,7 +2497,7 @@ module mps_tb;
-       end else begin
-         taken = 1;
-       end
--      okay = !(core && beat >= 0 && core_k >= 0 && core_k < ready_edge);
-+      okay = !(core && beat >= 0 && core_k >= 0 && core_k < ready_edge) && !closed;
-       expected = okay && !refused ? RESP_OKAY : RESP_SLVERR;
- 
-       if (taken && answer != ANSWER_TAKEN) begin
-@@ -2393,7 +2509,12 @@ module mps_tb;
-                        response, expected, core_k));
-       end else if (taken && response != RESP_OKAY && data != 0) begin
-         fail("SLVERR read with data");
-+      end else if (taken && closed && answer_rise_cycle != beat + 2) begin
-+        fail($sformatf("kind %0d offset %0d: access to 0x%04h with its last beat at edge a + %0d answered at edge a + %0d, expected a + %0d",
-+                       kind, offset, address, beat - first_core_assert - 1, answer_rise_cycle - first_core_assert - 1,
-+                       beat - first_core_assert + 1));
-       end
-+      if (closed && beat - first_core_assert <= 3) closed_beats[beat - first_core_assert - 1]++;
- 
-       // a read answered OKAY returns the right word
-       if (!write && taken && okay) begin
-@@ -2511,15 +2632,130 @@ module mps_tb;
-     set_traffic(40, 0, 16);
-   endtask
- 
-+  // The master's access ends within limit cycles. A port that hangs is
-+  // reported, and axil_rst_n then ends the access so that the run goes on.
-+  task automatic wait_answer(int limit, string what, output bit answered);
-+    longint start;
-+    start = cycle;
-+    while ((axi_request || axi_busy) && cycle - start < limit) step(1);
-+    answered = !axi_request && !axi_busy && axi_answer == ANSWER_TAKEN;
-+    if (axi_request || axi_busy) begin
-+      fail($sformatf("%s: no answer within %0d cycles, the AXI4-Lite port hangs", what, limit));
-+      axil_reset_assert();
-+      step(8);
-+      axil_reset_release();
-+      step(8);
-+    end
-+  endtask
-+
-+  task automatic checked_access(bit write, logic [15:0] address, logic [31:0] value, string what);
-+    logic [31:0] expected;
-+    logic [1:0] expected_response;
-+    bit known;
-+    bit answered;
-+    axi_start(write, address, value, 4'hf);
-+    wait_answer(60, what, answered);
-+    if (!answered) return;
-+    if (write) expected_response = model.write_register(address, value, 4'hf);
-+    else expected_response = model.read_register(address, expected, known);
-+    if (axi_response != expected_response || (!write && known && axi_read_data != expected)) begin
-+      fail($sformatf("%s: response %b data 0x%08h, expected %b 0x%08h", what, axi_response, axi_read_data,
-+                     expected_response, write ? 32'h0 : expected));
-+    end
-+  endtask
-+
-+  // rst_n falls after the master has sampled the ready outputs, a quarter
-+  // period before the axil_clk edge at which it counts its beats, so that
-+  // edge is edge a. We try a DRAIN_DELAY write, an ID read and a MAP write,
-+  // whose word is kept through the reset, each with its beats offered
-+  // together. The slave must take them at edge a and answer SLVERR at the
-+  // next axil_clk edge, and the port must work once the clearing is over.
-+  task automatic late_core_resets();
-+    logic [15:0] address;
-+    logic [31:0] value;
-+    longint beat_edge;
-+    longint limit;
-+    bit write;
-+    bit offered;
-+    bit answered;
-+    string what;
-+    stop_traffic();
-+    reg_write(map_address(2, 77), 32'h1357_9bdf);
-+
-+    for (int access = 0; access < 3; access++) begin
-+      write = access != 1;
-+      address = access == 0 ? ADDR_DRAIN_DELAY : (access == 1 ? ADDR_ID : map_address(2, 77));
-+      value = access == 0 ? 32'h0000_0033 : (access == 1 ? 32'h0 : 32'h2468_ace0);
-+      if (write) what = $sformatf("write 0x%04h with its beats counted at edge a", address);
-+      else what = $sformatf("read 0x%04h with its beats counted at edge a", address);
-+
-+      // wait for the cycle that ends on the master's beat edge
-+      axi_start(write, address, value, 4'hf);
-+      limit = cycle + 8;
-+      #(period_ns * 0.2);
-+      offered = 0;
-+      while (!offered && cycle < limit) begin
-+        offered = axil_phase && (write ? s_axil_awvalid && s_axil_wvalid : s_axil_arvalid);
-+        if (!offered) begin
-+          step(1);
-+          #(period_ns * 0.2);
-+        end
-+      end
-+      if (!offered || !(write ? s_axil_awready && s_axil_wready : s_axil_arready)) begin
-+        fail($sformatf("%s: not offered to a ready port before the reset", what));
-+        finish_run();
-+      end
-+
-+      core_fall_late = 1;
-+      @(negedge clk);
-+      #(period_ns * 0.25);
-+      core_reset_assert();
-+      first_core_assert = cycle;
-+      beat_edge = cycle + 1;
-+      step(1);
-+      core_fall_late = 0;
-+      if (write ? (aw_edge != beat_edge || w_edge != beat_edge) : ar_edge != beat_edge) begin
-+        fail($sformatf("%s: the master did not count its beats at edge a", what));
-+      end
-+      step(4);
-+      core_reset_release();
-+
-+      wait_answer(int'(beat_edge + 24 - cycle), what, answered);
-+      if (answered && (axi_response != RESP_SLVERR || answer_rise_cycle != beat_edge + 2 || axi_read_data != 0)) begin
-+        fail($sformatf("%s: response %b data 0x%08h at edge a + %0d, expected SLVERR with data 0 at edge a + 2",
-+                       what, axi_response, axi_read_data, answer_rise_cycle - beat_edge));
-+      end else if (answered) begin
-+        $display("cycle %0d: %s answered SLVERR at edge a + 2", cycle, what);
-+      end
-+
-+      // the target word, then a DRAIN_DELAY write and its read back
-+      wait_lanes_open();
-+      checked_access(0, address, '0, $sformatf("read 0x%04h after the reset", address));
-+      checked_access(1, ADDR_DRAIN_DELAY, 32'h40 + 32'(access), "DRAIN_DELAY write after the reset");
-+      checked_access(0, ADDR_DRAIN_DELAY, '0, "DRAIN_DELAY read after the reset");
-+    end
-+    set_traffic(40, 0, 16);
-+  endtask
-+
    task automatic test_resets(int kind);
      int reset_beat;
 +    int answer;
@@ -801,11 +393,9 @@ index e6226e5..dff4236 100644
      bring_up();
      reset_traffic();
      sweep_all(kind);
--    if (kind == 0) reset_markers();
-+    if (kind == 0) begin
-+      reset_markers();
-+      late_core_resets();
-+    end
+@@ -2687,8 +2752,10 @@ module mps_tb;
+       late_core_resets();
+     end
  
 -    // reset in a drain, with a stall to keep it going
 +    // reset of the shortest length in a drain of 32 packets, with a stall
@@ -815,7 +405,7 @@ index e6226e5..dff4236 100644
      send_marker();
      sink_mode = 1;
      sink_percent = 60;
-@@ -2528,12 +2764,28 @@ module mps_tb;
+@@ -2697,12 +2764,28 @@ module mps_tb;
        axil_rst_n = 1'b0;
        step(8);
        axil_reset_release();
@@ -845,19 +435,7 @@ index e6226e5..dff4236 100644
      sink_mode = 0;
  
      // rst_n again while the last partition is read, every beat taken at once
-@@ -2558,6 +2810,11 @@ module mps_tb;
-              release_phase_count[2][0], release_phase_count[2][1]);
-     if (kind != 1 && (release_phase_count[0][0] < 2 || release_phase_count[0][1] < 2)) fail("core releases missed a divider phase");
-     if (kind != 0 && (release_phase_count[1][0] < 2 || release_phase_count[1][1] < 2)) fail("AXI releases missed a divider phase");
-+    if (kind == 0) begin
-+      $display("last beats taken on the closed core side at edges a, a + 1, a + 2: %0d/%0d/%0d",
-+               closed_beats[0], closed_beats[1], closed_beats[2]);
-+      if (closed_beats[0] == 0 || closed_beats[1] == 0 || closed_beats[2] == 0) fail("the sweeps missed a last beat on the closed core side");
-+    end
-   endtask
- 
-   task automatic test_both_resets();
-@@ -2634,6 +2891,117 @@ module mps_tb;
+@@ -2808,6 +2891,117 @@ module mps_tb;
      sink_mode = 0;
      wait_drained();
      stop_traffic();
@@ -975,7 +553,7 @@ index e6226e5..dff4236 100644
    endtask
  
    // ------------------------------------------------------------------
-@@ -2902,6 +3270,12 @@ module mps_tb;
+@@ -3076,6 +3270,12 @@ module mps_tb;
      reg_check(group_address(9));
      reg_write(ADDR_DRAIN_DELAY, 32'h0000_ffff);
      reg_check(ADDR_DRAIN_DELAY);
