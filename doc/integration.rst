@@ -262,12 +262,12 @@ below.
 ================  ====================  =====================================  ====================================
 Reset             Minimum length        Alone                                  First access after it
 ================  ====================  =====================================  ====================================
-``rst_n``         4 ``clk`` cycles      Clears the event path, the drain, the  Taken once the core side opens, at
-                                        frame sequencer, CTRL, STATUS,         edge 530 after release, after the
-                                        DRAIN_DELAY, FRAME and every GROUP     clearing (STATUS.CLEARING). Until
-                                        register. Maps are kept. An access in  then AWREADY, ARREADY and
-                                        flight ends as the interface           ``lane_ready`` stay low.
-                                        specification gives.
+``rst_n``         4 ``clk`` cycles      Clears the event path, the drain, the  Taken once the core side opens after
+                                        frame sequencer, CTRL, STATUS,         the clearing (STATUS.CLEARING), at
+                                        DRAIN_DELAY, FRAME and every GROUP     the edge that the interface
+                                        register. Maps are kept. An access in  specification's Resets table gives
+                                        flight ends as the interface           for AWREADY and ARREADY. Until then
+                                        specification gives.                   both stay low.
 ``axil_rst_n``    4 ``axil_clk``        Ends the AXI4-Lite transfers in        The master may offer an access from
                   cycles (8 ``clk``)    flight. No configuration, count or     the first ``axil_clk`` edge.
                                         drain changes.                         AWREADY and ARREADY rise once the

@@ -634,9 +634,12 @@ Output                 ``rst_n``                            ``axil_rst_n``
 ``s_axil_awready``,    Low from the first ``axil_clk``      Low from the fall. The core side
 ``s_axil_arready``     edge after edge a. The core side     closes meanwhile and opens again
                        closes at edge a and opens again at  for the fourth ``axil_clk`` edge
-                       edge 530 after the rise, so they     after the rise, at which they rise
-                       rise at the first ``axil_clk`` edge  if the slave is idle.
-                       after edge 530 if the slave is
+                       edge 530 after the rise, or at edge  after the rise, at which they rise
+                       M + 11 when a marker that starts a   if the slave is idle.
+                       frame is taken at an edge M from
+                       520 to 527 after the rise, so they
+                       rise at the first ``axil_clk`` edge
+                       after that edge if the slave is
                        idle, else as the rules of
                        "Register access" give.
 ``s_axil_wready``      Follows the rules of "Register       Low from the fall. Rises with
@@ -671,15 +674,15 @@ Both                   A MAP write is carried out only when both rules carry it
                        fall of ``axil_rst_n``.
 =====================  ============================================================
 
-An access that starts after the core side opens is carried out as usual,
-and its data beat can be taken during the reset while its address waits. An
-access that starts while the core side is closed, at edge a or later, is
-answered with SLVERR and read data 0 at the first ``axil_clk`` edge after its
-start, and has no effect. This covers an address taken up to the first
-``axil_clk`` edge after edge a, the last edge at which AWREADY or ARREADY can
-still be high, the data beat of a write whose address is already held, which
-WREADY takes while the core side is closed, and a read that waited behind the
-answer of a write.
+An access that starts from edge a up to edge 528 after the rise (M + 9 after
+a marker of the kind above) is answered with SLVERR and read data 0 at the
+first ``axil_clk`` edge after its start, and has no effect. This covers an
+address taken up to the first ``axil_clk`` edge after edge a, the last edge at
+which AWREADY or ARREADY can still be high, the data beat of a write whose
+address is already held, which WREADY takes while the core side is closed, and
+a read that waited behind the answer of a write. An access that starts later
+is carried out as usual, and its data beat can be taken during the reset while
+its address waits.
 Beats already taken when ``axil_rst_n`` falls are dropped, and the master
 offers the access again.
 
