@@ -200,9 +200,9 @@ ir-sum-selftest:
 
 # Design revision 2
 #
-# The metal-only change of release 1.2's routed top writes its final files
+# The metal-only change of revision 1's routed top writes its final files
 # under build/eco/final with the top's own names, and the partitions stay
-# release 1.2's. Each check here runs as its release counterpart does, with
+# as they are. Each check here runs as its revision 1 counterpart does, with
 # the changed top in place of the top. ECO_LAYOUT= takes the databases as they
 # stand and runs no layout stage.
 ECO_FINAL ?= build/eco/final

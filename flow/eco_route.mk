@@ -1,4 +1,4 @@
-# Revision 2 as a metal-only change on release 1.2's routed top, run by
+# Revision 2 as a metal-only change on revision 1's routed top, run by
 # openroad from flow/eco, then the top's GDS stage on the changed database
 
 ECO_ROUTE_DIR ?= build/eco/route
@@ -8,7 +8,7 @@ ECO_CHANGE := eco/revision2.tcl
 
 .PHONY: eco-change eco-antenna eco-gds route-eco
 
-# The start is release 1.2's routed top, which route-top builds from the
+# The start is revision 1's routed top, which route-top builds from the
 # checkout, so the change never runs on a database of another commit.
 eco-change: $(if $(filter build/top/final/mps_top.odb,$(ECO_START)),route-top)
 	$(call top_route_stage,$(ECO_ROUTE_DIR),1_change.odb,flow/eco/1_change.tcl,$(ECO_START) $(ECO_CHANGE) flow/eco/procs.tcl $(TOP_PART_VIEW_FILES),\

@@ -21,7 +21,7 @@ reset-sim-selftest: final-netlists
 	  { echo "reset_sim failed on more than lane_ready[3]"; exit 1; }
 	@echo "reset-sim-selftest: PASS"
 
-# the changed top of design revision 2 with release 1.2's partitions
+# the changed top of design revision 2 with the same partitions
 .PHONY: reset-sim-eco
 
 reset-sim-eco: final-netlists-eco

@@ -23,7 +23,7 @@ scan-sim-selftest: final-netlists
 	  { echo "scan_sim failed before the capture check"; exit 1; }
 	@echo "scan-sim-selftest: PASS"
 
-# The changed top of design revision 2 with release 1.2's partitions. Its
+# The changed top of design revision 2 with the same partitions. Its
 # spare flops keep their scan pins tied, so the ones that it takes are on no
 # chain either, and the run counts them.
 .PHONY: final-netlists-eco scan-sim-eco

@@ -163,7 +163,7 @@ endef
 # Design revision 2
 #
 # The changed top's views are written as the top's are, from its own final
-# folder into a folder of their own, beside release 1.2's partition views.
+# folder into a folder of their own, beside the partition views.
 # VIEWS_ROUTE= also takes the changed top as it stands.
 VIEWS_ECO := $(VIEWS)/mps_top_eco
 VIEWS_ECO_FINAL ?= $(ECO_FINAL)

@@ -64,7 +64,7 @@ own_checks() {
   step cell-usage make cell-usage
   step rate make rate
 
-  # the changed top, with the partitions of release 1.2
+  # the changed top, with the same partitions
   step check-floorplan-eco make check-floorplan-eco
   step check-cells-final-eco make check-cells-final-eco
   step flat-timing-eco make flat-timing-eco

@@ -91,7 +91,7 @@ proc check_tap {cell pin net} {
   }
 }
 
-# Spare outputs are open in release 1.2, and each drives a net of its own
+# Spare outputs are open in the routed top, and each drives a net of its own
 # that the change makes. Register outputs take the revision's register
 # names, so that sign-off pairs them with the RTL.
 foreach row [table_rows $drives] {
