@@ -20,12 +20,17 @@ include flow/synth/synth.mk
 # approved cells
 PART_NETLIST ?= build/part/synth/mps_part.v
 TOP_NETLIST ?= build/top/synth/mps_top.v
+TOP_REFERENCE ?= build/reference/synth/mps_top.v
 
-check-cells: synth-part synth-top
+# The top's layout netlist comes from the base layers' RTL, and the
+# reference from rtl/.
+check-cells: synth-part synth-top synth-reference
 	python3 scripts/check_cells.py $(PART_NETLIST) --top mps_part \
 	  --report build/part/synth/cell_usage.txt
 	python3 scripts/check_cells.py $(TOP_NETLIST) --top mps_top --allow mps_part \
 	  --report build/top/synth/cell_usage.txt
+	python3 scripts/check_cells.py $(TOP_REFERENCE) --top mps_top --allow mps_part \
+	  --report build/reference/synth/cell_usage.txt
 
 # The final netlists hold the scan flops, the tree, the repair buffers and
 # the diodes as well.
@@ -67,8 +72,8 @@ signoff:
 
 # crossing flops between the AXI4-Lite slave and the register block
 .PHONY: check-crossing-resets check-crossing-resets-selftest
-check-crossing-resets: synth-top
-	python3 scripts/check_crossing_resets.py $(TOP_NETLIST)
+check-crossing-resets: synth-reference
+	python3 scripts/check_crossing_resets.py $(TOP_REFERENCE)
 
 check-crossing-resets-selftest:
 	@if output=$$(python3 scripts/check_crossing_resets.py tests/cases/crossing_resets_async.v); then \

@@ -200,7 +200,7 @@ ir-sum-selftest:
 
 # Design revision 2
 #
-# The metal-only change of revision 1's routed top writes its final files
+# The metal-only change of the routed base layers writes its final files
 # under build/eco/final with the top's own names, and the partitions stay
 # as they are. Each check here runs as its revision 1 counterpart does, with
 # the changed top in place of the top. ECO_LAYOUT= takes the databases as they

@@ -1,8 +1,9 @@
 # Design revision 2 on a patched copy of the sources
 
-# Revision 2 is a metal-only change to revision 1's routed top, so the
-# checkout keeps revision 1's sources. The copy is synthesized only as the
-# reference netlist for the equivalence check and is never placed.
+# Revision 2 is a metal-only change to the routed base layers, as revision 1
+# is, and the checkout keeps revision 1's sources. The copy is synthesized
+# only as the reference netlist for the equivalence check and is never
+# placed.
 ECO_SRC := build/eco/src
 ECO_PATCH ?= eco/revision2.patch
 

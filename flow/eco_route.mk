@@ -1,16 +1,17 @@
-# Revision 2 as a metal-only change on revision 1's routed top, run by
+# Revision 2 as a metal-only change on the routed base layers, run by
 # openroad from flow/eco, then the top's GDS stage on the changed database
 
 ECO_ROUTE_DIR ?= build/eco/route
 ECO_FINAL ?= build/eco/final
-ECO_START ?= build/top/final/mps_top.odb
+ECO_START ?= build/top/route/13_fill.odb
 ECO_CHANGE := eco/revision2.tcl
 
 .PHONY: eco-change eco-antenna eco-gds route-eco
 
-# The start is revision 1's routed top, which route-top builds from the
+# The start is the routed base layers, which top-fill builds from the
 # checkout, so the change never runs on a database of another commit.
-eco-change: $(if $(filter build/top/final/mps_top.odb,$(ECO_START)),route-top)
+# Revision 2's table moves revision 1's pin as well.
+eco-change: $(if $(filter build/top/route/13_fill.odb,$(ECO_START)),top-fill)
 	$(call top_route_stage,$(ECO_ROUTE_DIR),1_change.odb,flow/eco/1_change.tcl,$(ECO_START) $(ECO_CHANGE) flow/eco/procs.tcl $(TOP_PART_VIEW_FILES),\
 	  IN=$(ECO_START) CHANGE=$(ECO_CHANGE) REPORT=$(ECO_ROUTE_DIR)/1_change_drc.rpt OUT=$(ECO_ROUTE_DIR)/1_change.odb,8)
 
@@ -27,7 +28,7 @@ route-eco: eco-gds
 # The change stage must stop on a net that the top does not have, before it
 # edits anything.
 .PHONY: eco-change-selftest
-eco-change-selftest: $(if $(filter build/top/final/mps_top.odb,$(ECO_START)),route-top)
+eco-change-selftest: $(if $(filter build/top/route/13_fill.odb,$(ECO_START)),top-fill)
 	@mkdir -p $(ECO_ROUTE_DIR)/selftest
 	@if output=$$(env PLATFORM_DIR=$(TOP_ROUTE_PLATFORM) PART_VIEWS=$(TOP_PART_VIEWS) IN=$(ECO_START) \
 	    CHANGE=tests/cases/eco_change_missing_net.tcl REPORT=$(ECO_ROUTE_DIR)/selftest/drc.rpt \

@@ -10,7 +10,7 @@ TOP_ROUTE_SDC ?= constraints/mps_top.sdc
 TOP_PART_VIEW_FILES := $(TOP_PART_VIEWS)/mps_part.lef \
   $(foreach corner,slow typ fast,$(TOP_PART_VIEWS)/mps_part_$(corner).lib)
 
-.PHONY: top-cts top-grt top-drt top-eco top-fill top-gds route-top image-route-top image-final-top
+.PHONY: top-cts top-grt top-drt top-eco top-fill top-change top-antenna top-gds route-top image-route-top image-final-top
 
 # As in the partition's route stages, a stage runs again only when the
 # digest of its script, the settings, the common procedures and its inputs
@@ -63,17 +63,31 @@ top-fill: top-eco
 	$(call top_route_stage,$(TOP_ROUTE),13_fill.odb,flow/top/13_fill.tcl,$(TOP_ROUTE)/13_eco.odb $(TOP_PART_VIEW_FILES),\
 	  IN=$(TOP_ROUTE)/13_eco.odb OUT=$(TOP_ROUTE)/13_fill.odb,4)
 
+# Revision 1's metal-only change on the routed base layers, as revision 2's
+# is made (flow/eco_route.mk): one moved pin, its nets routed again, then
+# the metal-only antenna repair.
+TOP_CHANGE ?= build/top/change
+TOP_CHANGE_TABLE := eco/revision1.tcl
+
+top-change: top-fill
+	$(call top_route_stage,$(TOP_CHANGE),1_change.odb,flow/eco/1_change.tcl,$(TOP_ROUTE)/13_fill.odb $(TOP_CHANGE_TABLE) flow/eco/procs.tcl $(TOP_PART_VIEW_FILES),\
+	  IN=$(TOP_ROUTE)/13_fill.odb CHANGE=$(TOP_CHANGE_TABLE) REPORT=$(TOP_CHANGE)/1_change_drc.rpt OUT=$(TOP_CHANGE)/1_change.odb,8)
+
+top-antenna: top-change
+	$(call top_route_stage,$(TOP_CHANGE),2_antenna.odb,flow/eco/2_antenna.tcl,$(TOP_CHANGE)/1_change.odb flow/eco/procs.tcl $(TOP_PART_VIEW_FILES),\
+	  IN=$(TOP_CHANGE)/1_change.odb REPORT=$(TOP_CHANGE)/2_antenna_drc.rpt OUT=$(TOP_CHANGE)/2_antenna.odb,8)
+
 # The GDS stage also writes the final database, the netlist and the
 # extracted parasitics of each corner beside it.
-top-gds: top-fill
-	$(call top_route_stage,$(TOP_FINAL),mps_top.gds,flow/top/14_gds.tcl,$(TOP_ROUTE)/13_fill.odb flow/top/14_gds.py $(TOP_PART_GDS) $(TOP_PART_VIEW_FILES),\
-	  IN=$(TOP_ROUTE)/13_fill.odb FINAL=$(TOP_FINAL) PART_GDS=$(TOP_PART_GDS),4)
+top-gds: top-antenna
+	$(call top_route_stage,$(TOP_FINAL),mps_top.gds,flow/top/14_gds.tcl,$(TOP_CHANGE)/2_antenna.odb flow/top/14_gds.py $(TOP_PART_GDS) $(TOP_PART_VIEW_FILES),\
+	  IN=$(TOP_CHANGE)/2_antenna.odb FINAL=$(TOP_FINAL) PART_GDS=$(TOP_PART_GDS),4)
 
 route-top: top-gds
 
 # layout picture of the routed top
 image-route-top: route-top
-	ORFS_PLATFORM=$(TOP_ROUTE_PLATFORM) DEF=$(TOP_ROUTE)/13_fill.def PNG=$(TOP_FINAL)/mps_top_routed.png \
+	ORFS_PLATFORM=$(TOP_ROUTE_PLATFORM) DEF=$(TOP_CHANGE)/2_antenna.def PNG=$(TOP_FINAL)/mps_top_routed.png \
 	  LEFS="$(addprefix $(TOP_ROUTE_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_2P_512x32_c2_bm_bist.lef) $(TOP_PART_VIEWS)/mps_part.lef" \
 	  klayout -zz -r flow/common/image.py
 	@echo "image-route-top: $(TOP_FINAL)/mps_top_routed.png"

@@ -55,7 +55,7 @@ step check-floorplan-part make check-floorplan-part
 
 # constraints against the specification's limits
 step part-early signoff run signoff/mps_part.toml --early build/part/pnr/5_gpl.odb --out "$out/early-part" -j "$jobs"
-step top-early signoff run signoff/mps_top.toml --early build/top/synth/mps_top.v --out "$out/early-top" -j "$jobs"
+step top-early signoff run signoff/mps_top.toml --early build/reference/synth/mps_top.v --out "$out/early-top" -j "$jobs"
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Both levels and design revision 2's changed top to GDS, the sign-off command on each, then the project's own checks.
+# Both levels and both design revisions' changed tops to GDS, the sign-off command on each, then the project's own checks.
 # A step that fails is counted and the rest still run.
 set -u
 cd "$(dirname "$0")/.."
@@ -41,12 +41,13 @@ step() {
   grep -E "$pattern" "$out/$name.log" | sed "s/^/   $name: /" | head -40 || true
 }
 
-# layout of both levels, the partition first, then revision 2's metal
-# change on the routed top. Its patched sources and their netlist, which
-# sign-off takes as the reference, are made beside it.
+# layout of both levels, the partition first, then the two revisions'
+# metal changes on the routed base layers. The reference netlists that
+# sign-off takes for each revision are made beside them.
 step route-part make route-part views-part
 step route-top make route-top
 step route-eco make route-eco
+step synth-reference make synth-reference
 step synth-eco make synth-eco
 
 # Own checks on the final layouts, beside the sign-off runs. None of these

@@ -3,9 +3,42 @@ design = "design.json"
 patience = 8
 
 [files]
-synth = "build/top/synth/mps_top.v"
+synth = "build/reference/synth/mps_top.v"
 odb = "build/top/final/mps_top.odb"
 gds = "build/top/final/mps_top.gds"
+
+# Revision 1 is made on the routed base layers by changing the signal layers
+# (Metal1 to TopMetal1 and their vias) only: one pin is moved and its nets
+# are routed again. The grid's TopMetal2 and its vias stay as they are.
+[frozen]
+start = "build/top/route/13_fill.odb"
+keep = ["base_layers", "pins", "ports", "outline"]
+layers = ["TopVia2", "TopMetal2"]
+reason = "a metal-only change: the cells, their places, the fill, the pins, the outline and the grid's top layer stay those of the base layers"
+
+# the change's own targets
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The moved pin's nets, the few neighbours that the router moves, and the
+# clock nets that it writes back with the same shapes but new taper marks,
+# since their non-default rule is lifted while it runs.
+[[goal]]
+figure = "nets_rerouted"
+max = 300
 
 # modes
 [[mode]]

@@ -7,15 +7,15 @@ synth = "build/eco/synth/mps_top.v"
 odb = "build/eco/final/mps_top.odb"
 gds = "build/eco/final/mps_top.gds"
 
-# Revision 2 is made on revision 1's routed top by changing the signal
+# Revision 2 is made on the routed base layers by changing the signal
 # layers (Metal1 to TopMetal1 and their vias) only: spare cells are joined,
 # existing pins are cut and joined again, and the touched nets are routed
 # again. The grid's TopMetal2 and its vias stay as they are.
 [frozen]
-start = "build/top/final/mps_top.odb"
+start = "build/top/route/13_fill.odb"
 keep = ["base_layers", "pins", "ports", "outline"]
 layers = ["TopVia2", "TopMetal2"]
-reason = "a metal-only change: the cells, their places, the fill, the pins, the outline and the grid's top layer stay those of revision 1"
+reason = "a metal-only change: the cells, their places, the fill, the pins, the outline and the grid's top layer stay those of the base layers"
 
 # the change's own targets
 [[goal]]

@@ -29,8 +29,67 @@ endef
 synth-part: platform
 	$(call synthesize,part,mps_part,1_synth.odb)
 
+# Top
+#
+# The top's layout is made from the base layers' netlist, whose RTL is
+# rtl/ with eco/base.patch, and eco/revision1.tcl then brings the routed
+# layout to rtl/ with metal only. The copy is synthesized from inside its
+# folder, so that the netlist's source attributes read rtl/ as they did when
+# the base layers were laid out, and its stages keep their digests.
 # The partition has no LEF until its abstract is written, so the top stops
 # at the Yosys netlist.
-synth-top: platform
-	$(call synthesize,top,mps_top,1_2_yosys.v)
+BASE_SRC := build/top/base
+BASE_PATCH := eco/base.patch
+
+.PHONY: base-src synth-reference
+base-src:
+	@set -eo pipefail; \
+	digest=$$(sha256sum $(BASE_PATCH) flow/synth/synth.mk rtl/*.sv | sha256sum | cut -d' ' -f1); \
+	if [ -d $(BASE_SRC)/rtl ] && [ "$$digest" = "$$(cat $(BASE_SRC).sha256 2>/dev/null)" ]; then \
+	  echo "base-src: $(BASE_SRC) is up to date"; \
+	  exit 0; \
+	fi; \
+	rm -rf $(BASE_SRC) $(BASE_SRC).sha256; \
+	mkdir -p $(BASE_SRC); \
+	cp -r rtl $(BASE_SRC)/; \
+	patch -p1 --fuzz=0 --forward --no-backup-if-mismatch -d $(BASE_SRC) < $(BASE_PATCH); \
+	echo $$digest > $(BASE_SRC).sha256
+
+synth-top: platform base-src
+	@set -eo pipefail; \
+	folder=build/top/synth; \
+	results=$$folder/results/ihp-sg13g2/mps_top/base; \
+	digest=$$(sha256sum flow/synth/synth.mk $(BASE_SRC)/rtl/*.sv flow/synth/top.mk flow/synth/top_base.mk \
+	  flow/synth/top_registers.tcl constraints/mps_top.sdc $(PLATFORM_COPY).sha256 | sha256sum | cut -d' ' -f1); \
+	if [ -f $$folder/mps_top.v ] && [ "$$digest" = "$$(cat $$folder/inputs.sha256 2>/dev/null)" ]; then \
+	  echo "synth-top: $$folder/mps_top.v is up to date"; \
+	  exit 0; \
+	fi; \
+	rm -f $$folder/mps_top.v $$folder/inputs.sha256; \
+	(cd $(BASE_SRC) && $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/synth/top_base.mk clean_synth && \
+	  $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/synth/top_base.mk $(CURDIR)/$$results/1_2_yosys.v); \
+	perl -0pe 's/[ \t]*#\((?:[^()]|\([^()]*\))*\)(?=\s+\\?\S+\s*\()//g' \
+	  $$results/1_2_yosys.v > $$folder/mps_top.v; \
+	echo $$digest > $$folder/inputs.sha256; \
+	echo "synth-top: wrote $$folder/mps_top.v"
+
+# The reference netlist of revision 1, from rtl/ itself, for sign-off's
+# equivalence and RTL checks. It is never placed.
+synth-reference: platform
+	@set -eo pipefail; \
+	folder=build/reference/synth; \
+	results=$$folder/results/ihp-sg13g2/mps_top/base; \
+	digest=$$(sha256sum flow/synth/synth.mk rtl/*.sv flow/synth/top.mk flow/synth/reference.mk \
+	  flow/synth/top_registers.tcl constraints/mps_top.sdc $(PLATFORM_COPY).sha256 | sha256sum | cut -d' ' -f1); \
+	if [ -f $$folder/mps_top.v ] && [ "$$digest" = "$$(cat $$folder/inputs.sha256 2>/dev/null)" ]; then \
+	  echo "synth-reference: $$folder/mps_top.v is up to date"; \
+	  exit 0; \
+	fi; \
+	rm -f $$folder/mps_top.v $$folder/inputs.sha256; \
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/synth/reference.mk clean_synth; \
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/synth/reference.mk $(CURDIR)/$$results/1_2_yosys.v; \
+	perl -0pe 's/[ \t]*#\((?:[^()]|\([^()]*\))*\)(?=\s+\\?\S+\s*\()//g' \
+	  $$results/1_2_yosys.v > $$folder/mps_top.v; \
+	echo $$digest > $$folder/inputs.sha256; \
+	echo "synth-reference: wrote $$folder/mps_top.v"
 
