@@ -298,11 +298,12 @@ timing or sign-off (E1 to E6).
        layout instead of the metal-only one. A ``[frozen]`` table in
        ``mps_top.toml`` would also end release 1.2's own sign-off.
      - serious
-     - Release 1.2's sources, scripts and configurations stay. Revision 2's
-       RTL, model and bench edits are the patch ``eco/revision2.patch``,
-       applied to a copy that is synthesized only as the equivalence
-       reference. The change is a stage on the routed top with its own
-       configuration, ``signoff/mps_top_eco.toml``.
+     - Revision 2's RTL, model and bench edits are the patch
+       ``eco/revision2.patch``, applied to a copy that is synthesized only
+       as the equivalence reference. The change is a stage on the routed
+       top with its own configuration, ``signoff/mps_top_eco.toml``. Since
+       release 1.5 the checkout's RTL is revision 1's mended RTL, and the
+       base layers' RTL is ``eco/base.patch`` (M2).
      - ``make signoff`` from a clean clone gives ``SIGNOFF PASS`` for
        ``mps_part``, ``mps_top`` and ``mps_top_eco``, with the own checks on
        the changed layout too (runs 032 and 033).
@@ -341,8 +342,10 @@ timing or sign-off (E1 to E6).
      - The partition's bench is built from the top's RTL and bench, so an
        in-place change moves its recorded figures and its release run fails.
      - minor
-     - Follows from E1. The partition keeps release 1.2's sources and
-       layout.
+     - Follows from E1. The partition keeps release 1.2's layout. Its
+       bench is built from the checkout's top RTL and bench, which changed
+       in release 1.5 in the AXI4-Lite slave and its tests only, and its
+       recorded figures stayed the same (run 037).
      - ``SIGNOFF PASS`` for ``mps_part`` with the release bars in the same
        run.
    * - E6
@@ -357,6 +360,72 @@ timing or sign-off (E1 to E6).
      - Bench run ``stream`` (``lane_ready`` and a held marker's drain after
        a 32-packet frame), and the spare list and cell-usage report of the
        changed top.
+
+Release 1.5 mends revision 1's AXI4-Lite port under a core reset in
+``rtl/`` and makes revision 1's layout, like revision 2's, a metal-only
+change of release 1.2's base layers, after a new layout from the mended RTL
+missed setup (run 036). That changed how the top is built, so it was
+reviewed on the requirements, the plan and the built project (M1 to M4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The base netlist comes from ``rtl/`` with ``eco/base.patch``. A
+       comment added to ``rtl/mps_regs.sv`` still lets the patch apply,
+       shifts the netlist's source lines, and rebuilds every top stage.
+       Both ``[frozen]`` tables start from the rebuilt routed top, so a new
+       layout passes as a metal-only change of release 1.2's base layers.
+     - serious
+     - ``eco/base.sha256`` holds the digest of release 1.2's top netlist,
+       and ``make synth-top`` stops, with no netlist written, when the base
+       netlist differs from it.
+     - ``make synth-top`` with a comment added to ``rtl/mps_regs.sv``
+       stops (run 037).
+   * - M2
+     - The requirements and the design plan keep the frozen design's RTL in
+       the checkout for a metal-only change. With revision 1 mended in
+       ``rtl/``, release 1.2's RTL is left only as a patch, and no target
+       builds release 1.2's final top on its own.
+     - serious
+     - The offered revision 1 must carry the mended RTL, and the new layout
+       did not close, so the design plan (Base layers) states the
+       exception and its reason. The base layers are still built from
+       committed files and checked by M1, and both changed tops are signed
+       off against them.
+     - ``make signoff``: ``frozen`` passes for ``mps_top`` and
+       ``mps_top_eco`` from ``build/top/route/13_fill.odb`` (run 037).
+   * - M3
+     - Revision 1's change routes 2 nets again and runs the metal-only
+       antenna repair, but the strict antenna deck runs only on revision 2's
+       merged GDS. Sign-off's antenna check uses the kit's deck.
+     - serious
+     - ``make antenna-strict-top`` runs the strict deck on revision 1's
+       merged GDS, and ``make signoff`` runs it.
+     - ``make signoff`` (run 037).
+   * - M4
+     - The top's floorplan check reads the placed base and revision 2's
+       final database, not revision 1's, whose pins and abstract are the
+       ones handed off. Several documents still said that the checkout
+       keeps release 1.2's sources, or that revision 2 starts from revision
+       1's top.
+     - minor
+     - ``make check-floorplan-final`` reads revision 1's final database,
+       and ``make signoff`` runs it. The README, the integration notes,
+       the design plan and E1 and E5 say how the top is built now.
+     - ``make signoff`` (run 037).
+
+Cases worked through for revision 1's change without a fault: the base
+netlist built from a clean clone with an empty HOME (byte-identical to
+release 1.2's), the digests of every layout stage, CI's order of targets,
+the files that sign-off and the own checks read for each revision, the
+locked limits and an empty pending list.
 
 Cases worked through for revision 2 without a fault: a stall on beat 63,
 core and AXI4-Lite resets in mid-drain, a held marker's drain after a

@@ -469,43 +469,58 @@ for. A finer grid was not tried.
 
 .. include:: spare_clusters.rst
 
+Base layers and revisions
+-------------------------
+
+Both design revisions of the top are made from one set of base layers, the
+cells, their places, the fill, the pins and the power grid of release 1.2's
+routed top, by changing the signal layers only. The partitions are the same
+in both. The base layers were laid out from RTL that cleared the AWREADY and
+ARREADY flops with ``ready_reset_n``, the AND of the core and AXI4-Lite
+resets, and ``eco/base.patch`` holds that difference from ``rtl/``. ``make``
+synthesizes ``rtl/`` with the patch inside a copy (``build/top/base``), which
+gives release 1.2's netlist byte for byte, so every layout stage of the top
+keeps its digest.
+
+=============================  ==================================================
+File or target                 Content
+=============================  ==================================================
+``eco/base.patch``             The base layers' RTL, applied by ``make
+                               base-src`` to a copy of ``rtl/``. ``make
+                               synth-top`` synthesizes the copy as the top's
+                               layout netlist.
+``eco/revision1.tcl``          Revision 1: one pin moved, so that the reset of
+                               the two flops becomes ``axil_reset_n`` as in
+                               ``rtl/``. ``make route-top`` runs it on the
+                               routed base (``top-change``, ``top-antenna``)
+                               ahead of the GDS stage, into ``build/top/final``.
+``make synth-reference``       ``rtl/`` synthesized as revision 1's reference
+                               netlist for equivalence. It is never placed.
+``eco/revision2.patch``        Revision 2's RTL, model and bench edits. ``make
+                               eco-src`` applies them to a copy in
+                               ``build/eco/src``, and ``make synth-eco``
+                               synthesizes the copy as its reference netlist.
+``eco/revision2.tcl``          Revision 2's change as three tables: each spare
+                               and the function it takes, each spare pin joined
+                               to a net, and each existing pin moved to another
+                               net, revision 1's pin among them, with the
+                               revision 2 logic beside each group.
+``make route-eco``             The change stage on the routed base
+                               (``flow/eco/1_change.tcl``), metal-only antenna
+                               repair (``flow/eco/2_antenna.tcl``), then the
+                               top's GDS stage into ``build/eco/final``.
+``signoff/mps_top.toml``,      Sign-off of each changed top: the same limits, a
+``signoff/mps_top_eco.toml``   ``[frozen]`` table that starts from the routed
+                               base (``build/top/route/13_fill.odb``), and the
+                               change's own goals.
+=============================  ==================================================
+
 Design revision 2
 -----------------
 
-Releases 1.3 and 1.4 carry design revision 2 of the top: ID reads
-``0x4d50_5302`` and DRAIN_DELAY gains ``PAIR_LAST`` (bit 16), which frames a
-drain as 32 packets of 64 beats (interface specification, Design
-revisions). Release 1.4 also clears ``s_axil_awready`` and
-``s_axil_arready`` by the AXI4-Lite reset alone, so that under ``rst_n``
-they fall at an ``axil_clk`` edge (interface specification, Resets). Both
-are made on release 1.2's routed top by changing the signal layers only.
-The partitions, the cells, their places, the fill, the pins and the power
-grid stay those of release 1.2.
-
-The checkout keeps release 1.2's sources, so ``make`` still builds release
-1.2. Revision 2 lives beside it:
-
-============================  ==================================================
-File or target                Content
-============================  ==================================================
-``eco/revision2.patch``       The RTL, model and bench edits. ``make eco-src``
-                              applies them to a copy in ``build/eco/src``, and
-                              ``make synth-eco`` synthesizes the copy as the
-                              reference netlist for equivalence. The copy is
-                              never placed.
-``eco/revision2.tcl``         The change as three tables: each spare and the
-                              function it takes, each spare pin joined to a
-                              net, and each existing pin moved to another
-                              net, with the revision 2 logic beside each
-                              group.
-``make route-eco``            The change stage on ``build/top/final``
-                              (``flow/eco/1_change.tcl``), metal-only antenna
-                              repair (``flow/eco/2_antenna.tcl``), then the
-                              top's GDS stage into ``build/eco/final``.
-``signoff/mps_top_eco.toml``  Sign-off of the changed top: the same limits,
-                              a ``[frozen]`` table that starts from release
-                              1.2's routed top, and the change's own goals.
-============================  ==================================================
+Design revision 2 of the top reads ``0x4d50_5302`` from ID, and DRAIN_DELAY
+gains ``PAIR_LAST`` (bit 16), which frames a drain as 32 packets of 64 beats
+(interface specification, Design revisions).
 
 The change stage lists every pin that it cuts and joins, and stops before
 any edit on a cell, pin or net that it does not find, on a clock tap that is
@@ -536,15 +551,9 @@ nor2, and2             (``u_drain/_0196_``) for a loaded beat whose index
                        modulo 64 is 63 in a pair drain.
 c31 or2                ``m_axis_tlast`` = ``last_beat`` | ``pair_beat``,
                        into the input of the port buffer ``output4472``.
-no spare               ``ready_reset_n``, the reset of the AWREADY and
-                       ARREADY flops, is the NOR at ``u_clock_reset/_24_``
-                       of ~``core_reset_n`` and ~``axil_reset_n``. Its input
-                       A moves from ~``core_reset_n`` (``net7594``) to
-                       ~``axil_reset_n`` (``u_clock_reset/_01_``), so the
-                       NOR gives ``axil_reset_n``.
 =====================  =====================================================
 
-Release 1.2's register ``u_drain/m_axis_tlast`` keeps its logic and becomes
+Revision 1's register ``u_drain/m_axis_tlast`` keeps its logic and becomes
 ``last_beat``, which ends the drain. Its repeated copy ``net5589`` now
 reaches the port buffer through the OR gate, so ``m_axis_tlast`` comes from
 two registers through one gate and keeps its port buffer. The new
@@ -810,8 +819,9 @@ Folder             Content
 ``signoff/``       Sign-off configurations and the specification's limits
 ``doc/``           Specification, interface specification, design review
 ``runs/``          Run table and records of the runs that decided something
-``eco/``           Design revision 2: the patch of the sources and the
-                   table of the metal-only change
+``eco/``           The base layers' RTL as a patch and its netlist's
+                   digest, and each revision's metal-only change (with
+                   revision 2's patch of the sources)
 =================  ======================================================
 
 The make targets are ``platform``, ``synth-part``, ``synth-top``,
@@ -820,7 +830,11 @@ The make targets are ``platform``, ``synth-part``, ``synth-top``,
 ``route-top``, ``image-final-top``, ``check-floorplan``, ``flat-timing``,
 ``clock-insertion``, ``hold-area``, ``channels``, ``ir-sum``, ``scan-sim``,
 ``reset-sim``, ``views``, ``views-check``, ``cell-usage``, ``rate``, ``ci``
-and ``signoff``. Design revision 2 adds ``eco-src``, ``synth-eco``,
+and ``signoff``. ``synth-top`` builds ``base-src`` first,
+``synth-reference`` gives revision 1's reference netlist, and ``route-top``
+runs revision 1's change (``top-change``, ``top-antenna``) ahead of the GDS
+stage. ``check-floorplan-final`` and ``antenna-strict-top`` check revision
+1's changed top. Design revision 2 adds ``eco-src``, ``synth-eco``,
 ``route-eco`` (``eco-change``, ``eco-antenna``, ``eco-gds``),
 ``spare-list``, ``antenna-strict-eco`` and a ``-eco`` variant of each own
 check on the final layout (for example ``flat-timing-eco`` and

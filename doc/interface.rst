@@ -13,31 +13,31 @@ Design revisions
 The low byte of ID gives the design revision. Everything in this document
 holds for both revisions unless a revision is named.
 
-========  ===============  ==========  ==============================================
-Revision  ID               Releases    Change
-========  ===============  ==========  ==============================================
-1         ``0x4d50_5301``  1.0 to 1.2  First design.
-2         ``0x4d50_5302``  1.3, 1.4    DRAIN_DELAY.PAIR_LAST can end a stream packet
-                                       after every pair of macro-pixels.
-========  ===============  ==========  ==============================================
+========  ===============  ===========  ============================================
+Revision  ID               Releases     Change
+========  ===============  ===========  ============================================
+1         ``0x4d50_5301``  1.0 to 1.2,  First design.
+                           1.5
+2         ``0x4d50_5302``  1.3 to 1.5   DRAIN_DELAY.PAIR_LAST can end a stream
+                                        packet after every pair of macro-pixels.
+========  ===============  ===========  ============================================
 
-Revision 2 was made as a metal-only change of release 1.2's layout. It adds
-one register bit, PAIR_LAST, and with it set a frame goes out as 32 packets
-of 64 beats, one for each pair of macro-pixels (see "Drain"). The bit sits in
-DRAIN_DELAY and not in CTRL because every CTRL write also sets PHASE, so a
-driver that read-modify-writes CTRL near a drain start would break the phase
-alternation. With PAIR_LAST clear, every port behaves as in revision 1 except
-for the read data of ID and DRAIN_DELAY. The sustained rate (3746 events per
-1,000 cycles in the workload of the design plan) and the 13 cycles from a lane
-transfer to the count of an event without contention are therefore the same
-in both revisions.
+Both revisions are made from release 1.2's base layers with metal only.
+Revision 2 adds one register bit, PAIR_LAST, and with it set a frame goes out
+as 32 packets of 64 beats, one for each pair of macro-pixels (see "Drain").
+The bit sits in DRAIN_DELAY and not in CTRL because every CTRL write also sets
+PHASE, so a driver that read-modify-writes CTRL near a drain start would break
+the phase alternation. With PAIR_LAST clear, every port behaves as in revision
+1 except for the read data of ID and DRAIN_DELAY. The sustained rate (3746
+events per 1,000 cycles in the workload of the design plan) and the 13 cycles
+from a lane transfer to the count of an event without contention are therefore
+the same in both revisions.
 
-Release 1.4 keeps revision 2 and its ID, and mends the AXI4-Lite port under
-a core reset: AWREADY and ARREADY fall only at ``axil_clk`` edges (see
-"Resets"). In revision 1 and in release 1.3 they fall with ``rst_n`` itself,
-in mid-cycle, so a master that samples them before the edge can count a beat
-that the slave did not take, and the port then waits for that beat until
-``axil_rst_n`` is asserted.
+In both revisions of release 1.5, as in release 1.4, AWREADY and ARREADY are
+cleared by the AXI4-Lite reset alone and fall under ``rst_n`` only at
+``axil_clk`` edges (see "Resets"). Releases 1.0 to 1.3 clear them with
+``rst_n`` as well, in mid-cycle, and their port can wait for a beat that the
+master counted but the slave did not take.
 
 Clocks and conventions
 ----------------------

@@ -697,18 +697,41 @@ again at commit ``62ecd99``. Both outlines stay as they are, so both levels are
 built again at the same die sizes. Design revision 2 leaves the checkout's
 RTL as it is (see "Design revision 2").
 
+The RTL was opened a third time to mend the AXI4-Lite port under a core
+reset in revision 1 (commit ``4f56424``): the AWREADY and ARREADY flops are
+cleared by the AXI4-Lite reset alone, as in revision 2. The top was laid out
+again from that RTL and missed setup by 0.4 ns (run 036), so the mend is
+made with metal only on release 1.2's routed top, as revision 2 is (see
+"Base layers").
+
+Base layers
+-----------
+
+Both revisions of the top are made from release 1.2's routed top, the base
+layers, with metal only. With the mended RTL in the checkout, the base
+layers' RTL is kept as ``eco/base.patch``, which ``make`` applies to a copy
+of ``rtl/`` to synthesize the base netlist. That netlist must equal
+release 1.2's byte for byte, and ``make synth-top`` stops when it does not,
+so an edit to ``rtl/`` can never lay out a new base that still passes as a
+metal-only change. The constraints and layout scripts stay those of release
+1.2. Revision 1's change (``eco/revision1.tcl``) moves one pin on the routed
+base, and ``rtl/`` synthesized on its own is its reference netlist.
+
+This departs from the rule that a metal-only change keeps the frozen
+design's RTL in the checkout, because the RTL of the offered revision 1 must
+be the mended one and a new layout did not close (run 036).
+
 Design revision 2
 -----------------
 
 Release 1.3 carries design revision 2 (interface specification, section
 "Design revisions"), which lets the stream end a packet after every pair of
-macro-pixels. It is made as a metal-only change of release 1.2's routed top
-with the spare cells, so the checkout's RTL, model, bench, constraints and
-layout scripts stay those of release 1.2. Revision 2's RTL, model and bench
-changes are one patch, which ``make eco-src`` applies to a copy in
-``build/eco/src``. ``make synth-eco`` synthesizes the copy with the top's
-settings as the reference netlist for the equivalence check, and the copy's
-bench, coverage and mutants run on it. The copy is never placed.
+macro-pixels. It is made as a metal-only change of the base layers with the
+spare cells, and its table moves revision 1's pin as well. Revision 2's RTL,
+model and bench changes are one patch, which ``make eco-src`` applies to a
+copy in ``build/eco/src``. ``make synth-eco`` synthesizes the copy with the
+top's settings as the reference netlist for the equivalence check, and the
+copy's bench, coverage and mutants run on it. The copy is never placed.
 
 The change stays in the spine:
 

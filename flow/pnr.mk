@@ -9,7 +9,7 @@ PNR_THREADS := 4
 OPENROAD := openroad -exit -no_init -threads $(PNR_THREADS)
 CORNERS := slow typ fast
 
-.PHONY: gpl-part place-part place-top check-floorplan \
+.PHONY: gpl-part place-part place-top check-floorplan check-floorplan-final \
   check-floorplan-part check-floorplan-top check-floorplan-eco check-floorplan-selftest \
   check-floorplan-top-selftest image-part image-top \
   part-floorplan part-pins part-scan part-pdn part-gpl part-stitch part-dpl \
@@ -120,10 +120,14 @@ check-floorplan-top: place-top
 	PLATFORM_DIR=$(PNR_PLATFORM) PART_VIEWS=$(PART_VIEWS_DIR) LEVEL=top DB=$(TOP_PNR)/7_dpl.odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
-# The changed top's pins and partition abstract are the ones handed off, so
-# the check reads its final database too.
+# Each changed top's pins and partition abstract are the ones handed off,
+# so the check reads both final databases too.
 check-floorplan-eco: route-eco
 	PLATFORM_DIR=$(PNR_PLATFORM) PART_VIEWS=$(PART_VIEWS_DIR) LEVEL=top DB=build/eco/final/mps_top.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-final: route-top
+	PLATFORM_DIR=$(PNR_PLATFORM) PART_VIEWS=$(PART_VIEWS_DIR) LEVEL=top DB=build/top/final/mps_top.odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
 # The top's check must reject the placed top with one AXI4-Lite pin moved to

@@ -85,6 +85,15 @@ top-gds: top-antenna
 
 route-top: top-gds
 
+# The kit's antenna deck, made stricter, on revision 1's merged GDS
+.PHONY: antenna-strict-top
+antenna-strict-top: $(if $(filter build/top/final,$(TOP_FINAL)),route-top)
+	@set -eo pipefail; \
+	output=$$(bash scripts/antenna_strict.sh $(TOP_FINAL)/mps_top.gds mps_top build/checks/antenna_strict_top); \
+	echo "$$output"; \
+	grep -q "^antenna-strict: 0 items" <<< "$$output" || { echo "antenna-strict-top: FAIL"; exit 1; }; \
+	echo "antenna-strict-top: PASS"
+
 # layout picture of the routed top
 image-route-top: route-top
 	ORFS_PLATFORM=$(TOP_ROUTE_PLATFORM) DEF=$(TOP_CHANGE)/2_antenna.def PNG=$(TOP_FINAL)/mps_top_routed.png \

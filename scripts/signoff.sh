@@ -54,6 +54,7 @@ step synth-eco make synth-eco
 # reads a sign-off report.
 own_checks() {
   step check-floorplan-top make check-floorplan-top
+  step check-floorplan-final make check-floorplan-final
   step check-cells-final make check-cells-final
   step flat-timing make flat-timing
   step clock-insertion make clock-insertion
@@ -64,6 +65,7 @@ own_checks() {
   step views make views
   step cell-usage make cell-usage
   step rate make rate
+  step antenna-strict-top make antenna-strict-top
 
   # the changed top, with the same partitions
   step check-floorplan-eco make check-floorplan-eco

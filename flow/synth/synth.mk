@@ -35,11 +35,14 @@ synth-part: platform
 # rtl/ with eco/base.patch, and eco/revision1.tcl then brings the routed
 # layout to rtl/ with metal only. The copy is synthesized from inside its
 # folder, so that the netlist's source attributes read rtl/ as they did when
-# the base layers were laid out, and its stages keep their digests.
+# the base layers were laid out, and its stages keep their digests. The
+# netlist must equal the base layers' byte for byte, else a new top would be
+# laid out and still pass as a metal-only change.
 # The partition has no LEF until its abstract is written, so the top stops
 # at the Yosys netlist.
 BASE_SRC := build/top/base
 BASE_PATCH := eco/base.patch
+BASE_DIGEST := eco/base.sha256
 
 .PHONY: base-src synth-reference
 base-src:
@@ -59,7 +62,7 @@ synth-top: platform base-src
 	@set -eo pipefail; \
 	folder=build/top/synth; \
 	results=$$folder/results/ihp-sg13g2/mps_top/base; \
-	digest=$$(sha256sum flow/synth/synth.mk $(BASE_SRC)/rtl/*.sv flow/synth/top.mk flow/synth/top_base.mk \
+	digest=$$(sha256sum flow/synth/synth.mk $(BASE_SRC)/rtl/*.sv $(BASE_DIGEST) flow/synth/top.mk flow/synth/top_base.mk \
 	  flow/synth/top_registers.tcl constraints/mps_top.sdc $(PLATFORM_COPY).sha256 | sha256sum | cut -d' ' -f1); \
 	if [ -f $$folder/mps_top.v ] && [ "$$digest" = "$$(cat $$folder/inputs.sha256 2>/dev/null)" ]; then \
 	  echo "synth-top: $$folder/mps_top.v is up to date"; \
@@ -69,7 +72,12 @@ synth-top: platform base-src
 	(cd $(BASE_SRC) && $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/synth/top_base.mk clean_synth && \
 	  $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/synth/top_base.mk $(CURDIR)/$$results/1_2_yosys.v); \
 	perl -0pe 's/[ \t]*#\((?:[^()]|\([^()]*\))*\)(?=\s+\\?\S+\s*\()//g' \
-	  $$results/1_2_yosys.v > $$folder/mps_top.v; \
+	  $$results/1_2_yosys.v > $$folder/mps_top.v.new; \
+	if [ "$$(sha256sum < $$folder/mps_top.v.new | cut -d' ' -f1)" != "$$(cut -d' ' -f1 $(BASE_DIGEST))" ]; then \
+	  echo "synth-top: the netlist differs from the base layers' ($(BASE_DIGEST)), left in $$folder/mps_top.v.new"; \
+	  exit 1; \
+	fi; \
+	mv $$folder/mps_top.v.new $$folder/mps_top.v; \
 	echo $$digest > $$folder/inputs.sha256; \
 	echo "synth-top: wrote $$folder/mps_top.v"
 
