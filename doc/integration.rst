@@ -602,29 +602,35 @@ finds no cell added, removed, moved or resized, and counts 288 nets
 rerouted: the 36 whose pins changed, the 19 new ones, 5 neighbours that the
 router moved and 228 clock nets whose shapes are the same but whose DEF
 taper marks changed. Release 1.3 had 284, with 34 and 3 in place of 36
-and 5.
+and 5. Revision 1's change in release 1.5 counts 230, the 2 nets whose pins
+changed and 228 clock nets (run 037).
 
 Figures of the changed top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These come from runs 032 and 034. Every figure of release 1.2 holds.
+These come from runs 032, 034 and 037. Every figure of release 1.2 holds.
+Release 1.5's revision 2 is release 1.4's changed top, byte for byte, and
+revision 1 is release 1.2's top with one moved pin (run 037).
 
-===============================  ======================  ======================  ======================
-Figure                           Release 1.2 (run 029)   Release 1.3 (run 032)   Release 1.4 (run 034)
-===============================  ======================  ======================  ======================
-Setup, top with partition views  +0.278 ns               +0.278 ns               +0.278 ns
-Hold, top with partition views   +0.083 ns               +0.083 ns               +0.083 ns
-Flat setup (slow) and hold       +0.278 and +0.066 ns    +0.278 and +0.066 ns    +0.278 and +0.066 ns
+===============================  ====================  ====================  ====================  ====================
+Figure                           1.2 (run 029)         1.3 (run 032)         1.4 (run 034)         1.5, revision 1
+                                                                                                   (run 037)
+===============================  ====================  ====================  ====================  ====================
+Setup, top with partition views  +0.278 ns             +0.278 ns             +0.278 ns             +0.278 ns
+Hold, top with partition views   +0.083 ns             +0.083 ns             +0.083 ns             +0.083 ns
+Flat setup (slow) and hold       +0.278 and +0.066 ns  +0.278 and +0.066 ns  +0.278 and +0.066 ns  +0.278 and +0.066 ns
 (fast)
-Flat spread, slow, typical,      0.410, 0.274, 0.210 ns  0.408, 0.273, 0.210 ns  0.408, 0.273, 0.210 ns
-fast
-Worst clock-pin slew             93.3 ps                 93.3 ps                 93.3 ps
-Power on the workload            118.07 mW               118.10 mW               118.10 mW
-IR drop summed, VDD and VSS      0.175% and 0.166%       0.175% and 0.166%       0.175% and 0.166%
-Rate and latency                 3746, 13                3746, 13 (PAIR_LAST     3746, 13 (PAIR_LAST
-                                                         clear and set)          clear and set)
-Strict antenna deck, merged top  no item                 no item                 no item
-===============================  ======================  ======================  ======================
+Flat spread, slow, typical,      0.410, 0.274,         0.408, 0.273,         0.408, 0.273,         0.408, 0.273,
+fast                             0.210 ns              0.210 ns              0.210 ns              0.210 ns
+Worst clock-pin slew             93.3 ps               93.3 ps               93.3 ps               93.3 ps
+Power on the workload            118.07 mW             118.10 mW             118.10 mW             118.07 mW
+IR drop summed, VDD and VSS      0.175% and 0.166%     0.175% and 0.166%     0.175% and 0.166%     0.175% and 0.166%
+Rate and latency                 3746, 13              3746, 13 (PAIR_LAST   3746, 13 (PAIR_LAST   3746, 13
+                                                       clear and set)        clear and set)
+Strict antenna deck, merged top  no item               no item               no item               no item
+Nets rerouted (sign-off's        not a change          284                   288                   230
+count)
+===============================  ====================  ====================  ====================  ====================
 
 The flat spread narrowed by 2 ps because the earliest register of the
 spine, ``u_xbar/head_part[9]``, now reads 3.056 ns, 2 ps later than in
@@ -733,6 +739,11 @@ Release  Commit       Runs      Change
 1.4      ``dd47671``  034, 035  Release 1.3 with AWREADY and ARREADY cleared by
                                 the AXI4-Lite reset alone, one more pin moved
                                 with metal only (see Design revision 2).
+1.5      ``639854c``  036, 037  Revision 1's RTL mended as revision 2's, and
+                                both revisions made from release 1.2's base
+                                layers with metal only (see Base layers and
+                                revisions). Revision 2's layout is release
+                                1.4's, byte for byte.
 =======  ===========  ========  ==================================================
 
 In release 1.2 repair aims at 0.2 ns of setup and 0.03 ns of hold on routed
@@ -792,7 +803,7 @@ the release bars for ``mps_part`` (30 checks), ``mps_top`` (31) and
 ``mps_top_eco`` (32, ``frozen`` among them), and all 31 own steps passed,
 the strict antenna deck on the changed merged GDS among them.
 
-Release 1.4 is commit ``dd47671`` and the signed-off state of the block.
+Release 1.4 is commit ``dd47671``.
 Run 034 built both levels again on a new machine with an empty build
 folder, from stage inputs equal to release 1.3's, and both came out with
 run 032's figures. ``SIGNOFF_RECORD=1 make signoff`` at ``71a8423`` then
@@ -801,8 +812,18 @@ made the change with the moved reset pin and recorded sign-off's figures.
 with no layout stage run again, gave ``SIGNOFF PASS`` with the release bars
 for ``mps_part`` (30 checks), ``mps_top`` (31) and ``mps_top_eco`` (32),
 and all 33 own steps passed, the top's floorplan check on the placed top
-and on the changed top among them. The README lists the open items, each
-with the section here or the run that holds its detail.
+and on the changed top among them.
+
+Release 1.5 is commit ``639854c`` and the signed-off state of the block. Run
+036 mended ``rtl/``, tried a new layout of the top, which missed setup, and
+made revision 1 from the base layers with one moved pin instead. Its build ran
+no layout stage of the base again, and revision 2's change gave release 1.4's
+database byte for byte. ``SIGNOFF_RELEASE=1 make signoff`` at ``639854c`` (run
+037) gave ``SIGNOFF PASS`` with the release bars for ``mps_part`` (30 checks),
+``mps_top`` (32, ``frozen`` among them) and ``mps_top_eco`` (32), and all 36
+own steps passed, the floorplan check and the strict antenna deck on both
+changed tops among them. The README lists the open items, each with the
+section here or the run that holds its detail.
 
 Repository
 ----------

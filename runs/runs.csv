@@ -41,3 +41,4 @@ run,what,stage,wns_ns,tns_ns,hold,overflow,drc,area
 034,"release 1.4 build: both levels built again on a new machine with an empty build folder (run 032's figures), then SIGNOFF_RECORD=1 make signoff at 71a8423 with the moved ready reset pin (5,089 s): SIGNOFF PASS recorded for mps_part, mps_top and mps_top_eco, 33 of 33 own steps, the top's floorplan check on the placed and the changed top among them",GDS,+0.278,0,+0.066 (flat),0,0,"top 32,956 cells, 0 added, 17 spares taken, 5 pins moved, 288 nets rerouted"
 035,"release 1.4 (dd47671): SIGNOFF_RELEASE=1 make signoff on run 034's build, SIGNOFF PASS for mps_part, mps_top and mps_top_eco with the release bars, 33 of 33 own steps, 118.10 mW",GDS,+0.278,0,+0.066 (flat),0,0,"top 32,956 cells, 0 added, 17 spares taken, 5 pins moved"
 036,"revision 1 mended: rtl/ clears AWREADY and ARREADY by the AXI4-Lite reset alone, revision 1's bench takes revision 2's port tests (core_reset fails on the old RTL, passes on the new); a new top layout from the mended RTL missed setup (-0.197 ns after repair, 1 fanout violation), so revision 1 is made as a metal-only change of release 1.2's base layers (one pin, 2 nets, 0 violations)",GDS,-0.197 (new layout),-0.885,+0.082 (new layout),0,0,"new layout abandoned; metal-only change: 0 cells changed, 230 nets rerouted"
+037,"release 1.5 (639854c): SIGNOFF_RELEASE=1 make signoff on run 036's build (4,999 s), SIGNOFF PASS for mps_part, mps_top (revision 1, frozen among its 32 checks) and mps_top_eco with the release bars, 36 of 36 own steps, the floorplan check and the strict antenna deck on both changed tops among them",GDS,+0.278,0,+0.066 (flat),0,0,"top 32,956 cells, 0 added; revision 1: 1 pin moved, 230 nets rerouted"
