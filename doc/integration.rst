@@ -480,7 +480,10 @@ ARREADY flops with ``ready_reset_n``, the AND of the core and AXI4-Lite
 resets, and ``eco/base.patch`` holds that difference from ``rtl/``. ``make``
 synthesizes ``rtl/`` with the patch inside a copy (``build/top/base``), which
 gives release 1.2's netlist byte for byte, so every layout stage of the top
-keeps its digest.
+keeps its digest. ``eco/base.sha256`` holds that netlist's digest, and
+``make synth-top`` stops without a netlist when the copy gives another one,
+so that an edit to ``rtl/`` cannot lay out a new top that still passes as a
+metal-only change. Such an edit must be undone in the patch.
 
 =============================  ==================================================
 File or target                 Content
