@@ -32,19 +32,4 @@ eco-src:
 # synth-top's settings on the copy's RTL, again only when the digest of the
 # inputs changes
 synth-eco: platform eco-src
-	@set -eo pipefail; \
-	folder=build/eco/synth; \
-	results=$$folder/results/ihp-sg13g2/mps_top/base; \
-	digest=$$(sha256sum flow/eco.mk flow/synth/top.mk flow/synth/top_eco.mk flow/synth/top_registers.tcl \
-	  $(ECO_SRC)/rtl/*.sv constraints/mps_top.sdc $(PLATFORM_COPY).sha256 | sha256sum | cut -d' ' -f1); \
-	if [ -f $$folder/mps_top.v ] && [ "$$digest" = "$$(cat $$folder/inputs.sha256 2>/dev/null)" ]; then \
-	  echo "synth-eco: $$folder/mps_top.v is up to date"; \
-	  exit 0; \
-	fi; \
-	rm -f $$folder/mps_top.v $$folder/inputs.sha256; \
-	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/synth/top_eco.mk clean_synth; \
-	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/synth/top_eco.mk $(CURDIR)/$$results/1_2_yosys.v; \
-	perl -0pe 's/[ \t]*#\((?:[^()]|\([^()]*\))*\)(?=\s+\\?\S+\s*\()//g' \
-	  $$results/1_2_yosys.v > $$folder/mps_top.v; \
-	echo $$digest > $$folder/inputs.sha256; \
-	echo "synth-eco: wrote $$folder/mps_top.v"
+	$(call synthesize_top,synth-eco,build/eco/synth,flow/synth/top_eco.mk,$(ECO_SRC)/rtl/*.sv flow/eco.mk,.,)

@@ -12,12 +12,10 @@ ECO_CHANGE := eco/revision2.tcl
 # checkout, so the change never runs on a database of another commit.
 # Revision 2's table moves revision 1's pin as well.
 eco-change: $(if $(filter build/top/route/13_fill.odb,$(ECO_START)),top-fill)
-	$(call top_route_stage,$(ECO_ROUTE_DIR),1_change.odb,flow/eco/1_change.tcl,$(ECO_START) $(ECO_CHANGE) flow/eco/procs.tcl $(TOP_PART_VIEW_FILES),\
-	  IN=$(ECO_START) CHANGE=$(ECO_CHANGE) REPORT=$(ECO_ROUTE_DIR)/1_change_drc.rpt OUT=$(ECO_ROUTE_DIR)/1_change.odb,8)
+	$(call metal_change,$(ECO_ROUTE_DIR),$(ECO_START),$(ECO_CHANGE))
 
 eco-antenna: eco-change
-	$(call top_route_stage,$(ECO_ROUTE_DIR),2_antenna.odb,flow/eco/2_antenna.tcl,$(ECO_ROUTE_DIR)/1_change.odb flow/eco/procs.tcl $(TOP_PART_VIEW_FILES),\
-	  IN=$(ECO_ROUTE_DIR)/1_change.odb REPORT=$(ECO_ROUTE_DIR)/2_antenna_drc.rpt OUT=$(ECO_ROUTE_DIR)/2_antenna.odb,8)
+	$(call metal_antenna,$(ECO_ROUTE_DIR))
 
 eco-gds: eco-antenna
 	$(call top_route_stage,$(ECO_FINAL),mps_top.gds,flow/top/14_gds.tcl,$(ECO_ROUTE_DIR)/2_antenna.odb flow/top/14_gds.py $(TOP_PART_GDS) $(TOP_PART_VIEW_FILES),\
@@ -43,11 +41,7 @@ eco-change-selftest: $(if $(filter build/top/route/13_fill.odb,$(ECO_START)),top
 # The kit's antenna deck, made stricter, on the changed top's merged GDS
 .PHONY: antenna-strict-eco
 antenna-strict-eco: $(if $(filter build/eco/final,$(ECO_FINAL)),route-eco)
-	@set -eo pipefail; \
-	output=$$(bash scripts/antenna_strict.sh $(ECO_FINAL)/mps_top.gds mps_top build/checks/antenna_strict_eco); \
-	echo "$$output"; \
-	grep -q "^antenna-strict: 0 items" <<< "$$output" || { echo "antenna-strict-eco: FAIL"; exit 1; }; \
-	echo "antenna-strict-eco: PASS"
+	$(call antenna_strict,antenna-strict-eco,$(ECO_FINAL)/mps_top.gds,build/checks/antenna_strict_eco)
 
 # picture of the changed top with the spares taken marked
 .PHONY: image-eco

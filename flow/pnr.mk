@@ -117,18 +117,21 @@ check-floorplan-part: place-part
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
 check-floorplan-top: place-top
-	PLATFORM_DIR=$(PNR_PLATFORM) PART_VIEWS=$(PART_VIEWS_DIR) LEVEL=top DB=$(TOP_PNR)/7_dpl.odb \
+	$(call check_floorplan_top,$(TOP_PNR)/7_dpl.odb)
+
+# $(1) top database
+define check_floorplan_top
+	PLATFORM_DIR=$(PNR_PLATFORM) PART_VIEWS=$(PART_VIEWS_DIR) LEVEL=top DB=$(1) \
 	  $(OPENROAD) scripts/check_floorplan.tcl
+endef
 
 # Each changed top's pins and partition abstract are the ones handed off,
 # so the check reads both final databases too.
 check-floorplan-eco: route-eco
-	PLATFORM_DIR=$(PNR_PLATFORM) PART_VIEWS=$(PART_VIEWS_DIR) LEVEL=top DB=build/eco/final/mps_top.odb \
-	  $(OPENROAD) scripts/check_floorplan.tcl
+	$(call check_floorplan_top,build/eco/final/mps_top.odb)
 
 check-floorplan-final: route-top
-	PLATFORM_DIR=$(PNR_PLATFORM) PART_VIEWS=$(PART_VIEWS_DIR) LEVEL=top DB=build/top/final/mps_top.odb \
-	  $(OPENROAD) scripts/check_floorplan.tcl
+	$(call check_floorplan_top,build/top/final/mps_top.odb)
 
 # The top's check must reject the placed top with one AXI4-Lite pin moved to
 # the west edge.

@@ -70,12 +70,23 @@ TOP_CHANGE ?= build/top/change
 TOP_CHANGE_TABLE := eco/revision1.tcl
 
 top-change: top-fill
-	$(call top_route_stage,$(TOP_CHANGE),1_change.odb,flow/eco/1_change.tcl,$(TOP_ROUTE)/13_fill.odb $(TOP_CHANGE_TABLE) flow/eco/procs.tcl $(TOP_PART_VIEW_FILES),\
-	  IN=$(TOP_ROUTE)/13_fill.odb CHANGE=$(TOP_CHANGE_TABLE) REPORT=$(TOP_CHANGE)/1_change_drc.rpt OUT=$(TOP_CHANGE)/1_change.odb,8)
+	$(call metal_change,$(TOP_CHANGE),$(TOP_ROUTE)/13_fill.odb,$(TOP_CHANGE_TABLE))
 
 top-antenna: top-change
-	$(call top_route_stage,$(TOP_CHANGE),2_antenna.odb,flow/eco/2_antenna.tcl,$(TOP_CHANGE)/1_change.odb flow/eco/procs.tcl $(TOP_PART_VIEW_FILES),\
-	  IN=$(TOP_CHANGE)/1_change.odb REPORT=$(TOP_CHANGE)/2_antenna_drc.rpt OUT=$(TOP_CHANGE)/2_antenna.odb,8)
+	$(call metal_antenna,$(TOP_CHANGE))
+
+# The two stages of a metal-only change, for both revisions
+# $(1) folder, $(2) routed start, $(3) change table
+define metal_change
+$(call top_route_stage,$(1),1_change.odb,flow/eco/1_change.tcl,$(2) $(3) flow/eco/procs.tcl $(TOP_PART_VIEW_FILES),\
+  IN=$(2) CHANGE=$(3) REPORT=$(1)/1_change_drc.rpt OUT=$(1)/1_change.odb,8)
+endef
+
+# $(1) folder that holds the change stage's database
+define metal_antenna
+$(call top_route_stage,$(1),2_antenna.odb,flow/eco/2_antenna.tcl,$(1)/1_change.odb flow/eco/procs.tcl $(TOP_PART_VIEW_FILES),\
+  IN=$(1)/1_change.odb REPORT=$(1)/2_antenna_drc.rpt OUT=$(1)/2_antenna.odb,8)
+endef
 
 # The GDS stage also writes the final database, the netlist and the
 # extracted parasitics of each corner beside it.
@@ -88,11 +99,16 @@ route-top: top-gds
 # The kit's antenna deck, made stricter, on revision 1's merged GDS
 .PHONY: antenna-strict-top
 antenna-strict-top: $(if $(filter build/top/final,$(TOP_FINAL)),route-top)
+	$(call antenna_strict,antenna-strict-top,$(TOP_FINAL)/mps_top.gds,build/checks/antenna_strict_top)
+
+# $(1) target, $(2) merged GDS, $(3) report folder
+define antenna_strict
 	@set -eo pipefail; \
-	output=$$(bash scripts/antenna_strict.sh $(TOP_FINAL)/mps_top.gds mps_top build/checks/antenna_strict_top); \
+	output=$$(bash scripts/antenna_strict.sh $(2) mps_top $(3)); \
 	echo "$$output"; \
-	grep -q "^antenna-strict: 0 items" <<< "$$output" || { echo "antenna-strict-top: FAIL"; exit 1; }; \
-	echo "antenna-strict-top: PASS"
+	grep -q "^antenna-strict: 0 items" <<< "$$output" || { echo "$(1): FAIL"; exit 1; }; \
+	echo "$(1): PASS"
+endef
 
 # layout picture of the routed top
 image-route-top: route-top

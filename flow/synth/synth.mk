@@ -59,45 +59,40 @@ base-src:
 	echo $$digest > $(BASE_SRC).sha256
 
 synth-top: platform base-src
-	@set -eo pipefail; \
-	folder=build/top/synth; \
-	results=$$folder/results/ihp-sg13g2/mps_top/base; \
-	digest=$$(sha256sum flow/synth/synth.mk $(BASE_SRC)/rtl/*.sv $(BASE_DIGEST) flow/synth/top.mk flow/synth/top_base.mk \
-	  flow/synth/top_registers.tcl constraints/mps_top.sdc $(PLATFORM_COPY).sha256 | sha256sum | cut -d' ' -f1); \
-	if [ -f $$folder/mps_top.v ] && [ "$$digest" = "$$(cat $$folder/inputs.sha256 2>/dev/null)" ]; then \
-	  echo "synth-top: $$folder/mps_top.v is up to date"; \
-	  exit 0; \
-	fi; \
-	rm -f $$folder/mps_top.v $$folder/inputs.sha256; \
-	(cd $(BASE_SRC) && $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/synth/top_base.mk clean_synth && \
-	  $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/synth/top_base.mk $(CURDIR)/$$results/1_2_yosys.v); \
-	perl -0pe 's/[ \t]*#\((?:[^()]|\([^()]*\))*\)(?=\s+\\?\S+\s*\()//g' \
-	  $$results/1_2_yosys.v > $$folder/mps_top.v.new; \
-	if [ "$$(sha256sum < $$folder/mps_top.v.new | cut -d' ' -f1)" != "$$(cut -d' ' -f1 $(BASE_DIGEST))" ]; then \
-	  echo "synth-top: the netlist differs from the base layers' ($(BASE_DIGEST)), left in $$folder/mps_top.v.new"; \
-	  exit 1; \
-	fi; \
-	mv $$folder/mps_top.v.new $$folder/mps_top.v; \
-	echo $$digest > $$folder/inputs.sha256; \
-	echo "synth-top: wrote $$folder/mps_top.v"
+	$(call synthesize_top,synth-top,build/top/synth,flow/synth/top_base.mk,$(BASE_SRC)/rtl/*.sv $(BASE_DIGEST),$(BASE_SRC),$(BASE_DIGEST))
 
 # The reference netlist of revision 1, from rtl/ itself, for sign-off's
 # equivalence and RTL checks. It is never placed.
 synth-reference: platform
+	$(call synthesize_top,synth-reference,build/reference/synth,flow/synth/reference.mk,rtl/*.sv,.,)
+
+# Every netlist of the top, revision 2's among them (flow/eco.mk), is made
+# with top.mk's settings and written only when the digest of its inputs
+# changes. With a digest file given, the netlist must have that digest.
+# $(1) target, $(2) folder, $(3) settings, $(4) RTL and other inputs,
+# $(5) folder that ORFS runs in, $(6) digest file or nothing
+define synthesize_top
 	@set -eo pipefail; \
-	folder=build/reference/synth; \
+	folder=$(2); \
 	results=$$folder/results/ihp-sg13g2/mps_top/base; \
-	digest=$$(sha256sum flow/synth/synth.mk rtl/*.sv flow/synth/top.mk flow/synth/reference.mk \
-	  flow/synth/top_registers.tcl constraints/mps_top.sdc $(PLATFORM_COPY).sha256 | sha256sum | cut -d' ' -f1); \
+	digest=$$(sha256sum flow/synth/synth.mk flow/synth/top.mk $(3) flow/synth/top_registers.tcl $(4) \
+	  constraints/mps_top.sdc $(PLATFORM_COPY).sha256 | sha256sum | cut -d' ' -f1); \
 	if [ -f $$folder/mps_top.v ] && [ "$$digest" = "$$(cat $$folder/inputs.sha256 2>/dev/null)" ]; then \
-	  echo "synth-reference: $$folder/mps_top.v is up to date"; \
+	  echo "$(1): $$folder/mps_top.v is up to date"; \
 	  exit 0; \
 	fi; \
 	rm -f $$folder/mps_top.v $$folder/inputs.sha256; \
-	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/synth/reference.mk clean_synth; \
-	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/synth/reference.mk $(CURDIR)/$$results/1_2_yosys.v; \
+	(cd $(5) && $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(3) clean_synth && \
+	  $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(3) $(CURDIR)/$$results/1_2_yosys.v); \
 	perl -0pe 's/[ \t]*#\((?:[^()]|\([^()]*\))*\)(?=\s+\\?\S+\s*\()//g' \
-	  $$results/1_2_yosys.v > $$folder/mps_top.v; \
+	  $$results/1_2_yosys.v > $$folder/mps_top.v.new; \
+	pinned="$(6)"; \
+	if [ -n "$$pinned" ] && [ "$$(sha256sum < $$folder/mps_top.v.new | cut -d' ' -f1)" != "$$(cut -d' ' -f1 $$pinned)" ]; then \
+	  echo "$(1): the netlist differs from the base layers' ($$pinned), left in $$folder/mps_top.v.new"; \
+	  exit 1; \
+	fi; \
+	mv $$folder/mps_top.v.new $$folder/mps_top.v; \
 	echo $$digest > $$folder/inputs.sha256; \
-	echo "synth-reference: wrote $$folder/mps_top.v"
+	echo "$(1): wrote $$folder/mps_top.v"
+endef
 
